@@ -1,0 +1,263 @@
+Inhambane-VPU specification
+===========================
+
+The VPU is the four-thread vector execution cluster of the modem's baseband. It is hardened
+as one flat ASAP7 macro, ``vpu``, closed at 800 MHz at the SS corner (0.63 V, 100 C) with 5%
+on-chip variation, and placed four times in the modem beside the channel decoders. It holds
+about 50,000 standard cells and eight SRAM macros.
+
+Decoded vector ops arrive from the scalar front end on a 96-bit valid/ready port, one per
+cycle, each tagged with one of four hardware threads. Elements are complex Q1.15 values, a
+vector holds 16 elements, and the datapath moves one 64-bit beat of two elements per cycle.
+Three pipes run concurrently behind an operand crossbar: a complex multiply-accumulate pipe,
+an ALU and permute pipe, and a load-store unit on four data banks that the fabric fills and
+drains. What is seen at the ports and registers is specified in the Inhambane-VPU interface
+document. The cycle timing of every pipe is fixed in the Inhambane-VPU microarchitecture note.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - content
+   * - op queues
+     - ``vpu_op_queue``
+     - two-entry input buffer and one four-entry queue per thread
+   * - issue
+     - ``vpu_issue``
+     - round-robin thread select, decode, scoreboard, bank reservation table, VL and masks
+   * - register file
+     - ``vpu_rf``
+     - four banks, read and write sequencing, bank arbiter, forwarding for chaining
+   * - operand crossbar
+     - ``vpu_xbar``
+     - bank selection and operand registers for every pipe operand
+   * - MAC pipe
+     - ``vpu_mac``
+     - ``MAC_LANES`` complex lanes, accumulators, read-out
+   * - ALU and permute pipe
+     - ``vpu_alu``
+     - element arithmetic, compare into masks, 512-bit permute buffer
+   * - load-store unit
+     - ``vpu_lsu``
+     - address generation, data-bank arbiter, alignment, fill and drain
+   * - scalar return
+     - ``vpu_ret``
+     - eight-entry return FIFO and port
+   * - AXI slave
+     - ``vpu_axi``
+     - AXI4-Lite protocol in the ``s_axi_aclk`` domain
+   * - control registers
+     - ``vpu_csr``
+     - control, status, error and performance counters in the ``clk`` domain
+   * - wrappers
+     - ``vpu_rf_bank``, ``vpu_data_bank``, ``vpu_clock_gate``
+     - the SRAM macros and the integrated clock gate
+
+Clocking
+--------
+
+``clk`` runs at 1.25 ns. ``s_axi_aclk`` runs at 2.5 ns and comes from the modem's clock
+generator as ``clk`` divided by two, so every rising edge of ``s_axi_aclk`` coincides with a
+rising edge of ``clk``. Both clocks enter at the southwest corner. The paths between the two
+domains are timed as ordinary synchronous paths with a 1.25 ns window, and there are no
+synchronizers.
+
+The AXI domain keeps a register that toggles every ``s_axi_aclk`` cycle. The core registers it
+and compares the two, which gives ``axi_phase``, high in the ``clk`` cycles that end on a shared
+edge. Every AXI-to-core request is a toggle that the core acts on only in an ``axi_phase``
+cycle, so a request held for a whole ``s_axi_aclk`` cycle acts once. Every core-to-AXI answer
+is a toggle with its data held as a level until the next request, so it is never lost between
+two shared edges.
+
+Both resets are synchronous and active low. ``rst_n`` is registered at its pin and fanned out
+through one register per unit, so the core state takes its reset value two edges after the pin
+is sampled low. The registers that drive ``op_ready``, ``fill_ready``, ``drain_req_ready``,
+``ret_valid`` and ``drain_valid`` take the pin directly, so these ports drop at the first edge.
+``s_axi_aresetn`` is registered at its pin in the AXI domain in the same way. Each domain sees
+the other's reset as a registered level and holds its side of the crossing idle while it is
+asserted. The AXI readies are low while either reset is asserted.
+
+In ``shift`` mode both clocks run at 100 MHz with ``scan_en`` at 1. Every register is a scan
+flop and every clock gate is an integrated clock gate whose test enable is ``scan_en``.
+
+Pipelines and the two fixed latencies
+-------------------------------------
+
+An op is granted by issue in cycle ``I``. Its source beats are read from the banks from
+``I+2``, registered in the operand registers at the end of the following cycle, and enter the
+pipe's first stage in ``I+4``. Results return on each pipe's result bus at a fixed offset
+that issue knows, so issue reserves every bank read and write slot of an op before it starts
+and a started pipe never stalls.
+
+The accumulate loop sets the frequency. In one cycle the beat's thread selects its
+accumulators, the 33-bit product is merged, the 40-bit carry-propagate add completes and the
+clear of a new sum is applied. The products are formed in the two cycles before, and
+rounding and saturation of the read-out run in three stages after the loop.
+
+The second fixed latency is load to chain. A unit-stride load is granted in ``I``, computes
+its word address in ``I+1``, arbitrates the data banks in ``I+2``, accesses them in ``I+3``,
+registers the SRAM output in ``I+4``, aligns the elements in ``I+5`` and drives its result
+bus in ``I+6``. The earliest chained consumer issues in ``I+3``, reads in ``I+5`` and
+registers beat 0 from the result bus at the end of ``I+6``. The latency is therefore 6 cycles
+against the limit of 8, and a consumer that issues up to two cycles later still meets it.
+
+.. list-table:: Latencies
+   :header-rows: 1
+
+   * - path
+     - cycles
+   * - issue to first operand in a pipe
+     - 4
+   * - ALU element op, issue to result bus
+     - 5
+   * - ``VMUL`` and read-out, issue to result bus or return FIFO
+     - 7
+   * - ``VLD``, issue to result bus
+     - 6
+   * - load to chain
+     - 6, limit 8
+   * - ``VPERM``, issue to first result
+     - 13
+
+Throughput
+----------
+
+The MAC pipe takes one beat per cycle, so a 16-element multiply-accumulate occupies it for 8
+cycles, and issue starts the next multiply op with no gap. A FIR or correlation step needs one
+load and one multiply-accumulate of 8 beats each, so the LSU and the MAC pipe both run near
+full occupancy when four threads interleave, and issue has seven free slots in every eight
+cycles for loads, read-outs and vector-length changes. The thread offset of one bank keeps the
+four threads' reads of one register number in different banks. The target is a MAC busy share
+of at least 85% on the sustained workload of four threads running FIR and correlation.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - count
+     - size (um)
+     - ports
+   * - register file
+     - ``fakeregfile_64x64``
+     - 4
+     - 8.36 x 28.0
+     - one read and one write with a bit write mask, M4 pins on the left edge
+   * - data memory
+     - ``fakeram_256x64``
+     - 4
+     - 16.72 x 42.0
+     - one port, no write mask, M4 pins on the left edge
+
+The kit's Liberty for both macros is a typical view only, with 218 ps from clock to output and
+50 ps of setup and hold. The kit ships no Liberty for the register file and a model with the
+wrong ports, so we generate its Liberty from the LEF pin list with the same figures and write
+our own behavioural models of both macros. The typical views are derated by 10%, and every
+figure that depends on them is an estimate.
+
+Floorplan
+---------
+
+The outline is a rectangle of width to height 1.25:1. Its core is sized for a starting
+utilization of 53% of the netlist that enters the floorplan: the synthesized cells after the
+scan swap, the taps and the macros.
+
+- Macros: 4 x 8.36 x 28.0 + 4 x 16.72 x 42.0 = 3,745 um2.
+- Scan swap: DFFHQNx1 (0.292 um2) becomes SDFHx1 (0.365 um2), 25% larger, on every flip-flop.
+- Core area = (cells after the swap + taps + macros) / 0.53, width = sqrt(1.25 x area),
+  height = width / 1.25.
+
+With the planned 6,500 um2 of cells after the swap, the core is 19,330 um2, or about 156 x 125
+um. The floorplan stage computes the outline from the synthesized netlist with this formula,
+and the figures of each run are kept in its run record.
+
+The floorplan follows the data flow, with the register file in the middle as the hub. From
+north to south the bands are these.
+
+- Data banks, 42 um, flush with the core's top edge, as two mirrored pairs (MY and R0) whose
+  pin edges face a shared channel. Fill and drain pins sit on the north edge above the
+  channels.
+- The LSU strip, about 10 um, south of the data banks.
+- Register-file banks, 28 um, in a row across the middle, again as mirrored pairs facing
+  channels. The crossbar sits at the channel mouths, with its buses running north to the LSU,
+  south to the MAC, east to the ALU and west to issue.
+- The MAC lanes in the south 35 to 40 um, one lane on each side of the accumulators.
+- Op queues, issue and the return FIFO along the west edge, the ALU and permute pipe east of
+  the register file, and the AXI slave and control registers along the east edge.
+
+The bands add up to 42 + 10 + 28 + 40 = 120 um, within the 125 um core height, with the rest
+as margin between the register-file row and the MAC band.
+
+Each register-file channel carries the pins of two banks, 208 pins each on a 28 um edge, and
+holds the bank port registers: about 150 flip-flops a bank for write data, write mask, write
+and read addresses and forwarding, about 55 um2 a bank after the scan swap. The SRAM inputs
+need 50 ps of hold at every corner. We meet it by skew, since the macro clock pins are driven
+ahead of the registers, and budget at most two hold buffers per input, about 30 um2 a bank.
+Two banks then need about 170 um2 in a 28 um channel, which is 10 um at 60% density, so the
+channels are 12 um wide. The port registers are placed at the channel mouths, and only the
+rest of each channel is soft-blocked.
+
+Macros keep R0 or MY, so their M4 pins stay horizontal. Pins are placed by edge: op input,
+scalar return and ``rst_n`` on the west edge, fill and drain on the north edge, the AXI port on
+the east edge, ``clk`` and ``s_axi_aclk`` at the southwest corner, and scan on the south edge.
+
+Clock tree
+----------
+
+The clock enters at the southwest corner. The tree builder builds one balanced tree per clock
+from the pin, with clock wires estimated on M5 (``set_wire_rc -clock -layer M5``) and a
+non-default rule on the upper levels. We do not build a trunk by hand, because the tree builder
+then leaves gated branches unbalanced.
+
+The insertion limit is 350 ps and the skew limit 80 ps, both at SS with the late derate, so
+that the block matches its sibling clusters. We budget 50 ps from the pin to the tree's root
+and 270 ps for the tree with its clock gate, which leaves 30 ps of margin, and use SLVT clock
+buffers and gates if LVT cannot meet it. Skew is measured over the flip-flops' clock pins.
+
+The SRAM clock pins are taken off before the tree is built and then driven from their own
+buffers at a higher tree level, about 50 ps ahead of the registers that launch into them. That
+meets the macros' 50 ps hold by skew instead of with thousands of hold buffers, and keeps their
+25 fF pins off the register leaves' slew. The ``s_axi_aclk`` tree is delayed to the core tree's
+mean insertion, so the crossing paths need little hold repair. Clock gates sit at each pipe's
+stage enables, each thread's accumulators and the macro interfaces. Registers on port paths are
+not gated.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, straps on M5, M6 and M7, and a mesh on M8 and M9 whose straps are
+the block's power pins. Signals use M1 to M7 only. The static drop must stay within 2.5% per
+rail, with 2 mW per register-file macro and 3 mW per data bank added to the simulated power.
+
+Scan
+----
+
+There are eight chains. Chains 0 to 6 hold the core-domain registers and chain 7 the AXI-domain
+registers, so no chain crosses a clock domain. OpenROAD's scan replacement does not work on
+ASAP7 as installed, so our own script swaps DFFHQN for SDFH, frees the SDF and ICG cells from
+the platform's don't-use list, and stitches the chains by location. Scan state is meaningless
+after shift, so both resets are applied before functional operation.
+
+The block is flat, so timing across a hierarchy of hardened partitions does not apply.
+
+Verification
+------------
+
+The reference model is written in Python and is bit-exact for every op. The self-checking
+top-level testbench is written from the interface document and has its own reference. Its
+runs cover the sustained workload, which prints ``FIGURE mac_busy_pct``, load-to-chain latency,
+which prints ``FIGURE load_chain_cycles``, each reset alone in mid-traffic with an access in the
+first cycle after each reset ends, and every serious finding of the design review. One run
+replays the programs that the reference model generates.
+
+Sign-off is the installed ``signoff`` command, configured in ``signoff/vpu.toml`` with the
+locked limits. Our own scripts measure the scan flush through every chain, the four-state
+check after reset, the SLVT share, the utilization of the outline, insertion delay and skew,
+the accumulate loop's slack, depth and register names at SS, and the load-to-chain latency.
