@@ -251,7 +251,8 @@ In the table, ``s`` is the 64-bit scalar field, ``sat16`` saturates to the range
 32767, and ``rnd(x, k)`` is ``floor((x + 2^(k-1)) / 2^k)``, that is rounding half up, with
 ``rnd(x, 0) = x``. Complex products are exact:
 ``re = a.re*b.re - a.im*b.im`` and ``im = a.re*b.im + a.im*b.re`` with 33-bit results, and the
-conjugate forms use ``-b.im`` in place of ``b.im``.
+conjugate forms use ``-b.im`` in place of ``b.im``, exactly, so that the conjugate of -32768
+is +32768 inside the product. Fields that an opcode does not use are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -291,11 +292,11 @@ conjugate forms use ``-b.im`` in place of ``b.im``.
    * - 0x15
      - ``VCMPLT``
      - ALU
-     - M[``vd[0]``] bit e = 1 when e is enabled and vs1[e].re < vs2[e].re, else 0
+     - M[``vd`` bit 0] bit e = 1 when e is enabled and vs1[e].re < vs2[e].re, else 0
    * - 0x16
      - ``VCMPEQ``
      - ALU
-     - M[``vd[0]``] bit e = 1 when e is enabled and vs1[e] = vs2[e] (both parts), else 0
+     - M[``vd`` bit 0] bit e = 1 when e is enabled and vs1[e] = vs2[e] (both parts), else 0
    * - 0x17
      - ``VPERM``
      - ALU
@@ -366,8 +367,10 @@ conjugate forms use ``-b.im`` in place of ``b.im``.
      - mem[base + vs2[e].re[10:0]] = vs1[e]
 
 For the LSU ops, ``base`` is ``s[10:0]`` and ``stride`` is ``s[26:16]``, both element
-addresses, unsigned, with sums wrapping modulo 2,048. An indexed store whose enabled elements
-share an address leaves the element with the highest index in memory.
+addresses, unsigned, with sums wrapping modulo 2,048. A strided or indexed store whose enabled
+elements share an address leaves the element with the highest index in memory. ``VPERM`` reads
+its source elements below VL whatever their mask bits, and reads the whole source before it
+writes, so ``vd`` may equal ``vs1``.
 
 Accumulators
 ~~~~~~~~~~~~

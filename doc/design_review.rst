@@ -1,0 +1,124 @@
+Inhambane-VPU design review
+===========================
+
+The plan was reviewed against the requirements before design work started, by reviewers who
+had no part in it. Each finding below has a failing case that they worked through, its
+severity, the fix now in the plan, and the test or run that covers it. Bench runs are named by
+their plusargs in ``design.json``. Flow runs have a record in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A masked load (mask 0x00FF, VL 16) into a zeroed v1 is chained to ``VMAC v1, v2``. Beats 4
+       to 7 reach the MAC from the result bus with data that the mask keeps out of v1, so the
+       chained sum has 16 products and the unchained one 8.
+     - serious
+     - A consumer is chained only to a producer with its mask disabled and a vector length at
+       least the consumer's. Otherwise it waits for the producer's last write.
+     - bench ``+test=chain``
+   * - R2
+     - An AXI strobe held for 2.5 ns is sampled by ``clk`` twice, so a write-one-to-clear acts
+       twice and wipes an error set between the samples. A one-cycle core answer is gone before
+       the next AXI edge, so a read hangs.
+     - serious
+     - Requests are toggles that the core acts on only in ``axi_phase`` cycles. Answers are
+       toggles with their data held as levels.
+     - bench ``+test=axi``, unit bench ``tests/unit/vpu_axi``
+   * - R3
+     - A unit-stride store of VL 4 at element address 1 puts one element in each half of word 1
+       in beats 0 and 1. Both are read-modify-writes, and the second reads the word before the
+       first has written it. A fill granted between a read and its write leaves the word
+       matching neither order.
+     - serious
+     - A store alignment register writes whole words. Read-modify-write is kept for end words
+       and for masked, strided or indexed elements, and locks its word from the read to the
+       write.
+     - bench ``+test=stores``, unit bench ``tests/unit/vpu_lsu``
+   * - R4
+     - A fill waiting behind a strided load is granted a cycle inside the next, chained,
+       unit-stride load. That load's beat 0 slips and the chained MAC takes a stale result bus.
+     - serious
+     - An expired wait counter holds the next LSU op at issue for one slot. A started LSU op is
+       never pre-empted.
+     - bench ``+test=fill``
+   * - R5
+     - With one accumulator per lane, one lane cannot return separate even and odd sums. At the
+       wrap limit, two lanes of 2^38 give 32767 with a 41-bit lane sum and -32768 with a 40-bit
+       accumulator.
+     - serious
+     - Even and odd accumulators per thread and component for either lane count. The lane sum
+       wraps in 40 bits and the rounding add is 41 bits wide.
+     - model tests, bench ``+test=model`` (case ``limits``), unit bench ``tests/unit/vpu_mac``
+       at one and two lanes
+   * - R6
+     - A MAC read-out into v3 followed by a full-length ALU write of v3 lets the older result
+       land last. A later load into the source of a half-rate reader overtakes the read.
+     - serious
+     - An op does not start while an earlier op still reads or writes its destination.
+     - bench ``+test=hazards``
+   * - R7
+     - With ``rst_n`` low and ``s_axi_aresetn`` high the master writes ``CONTROL``. The port
+       accepts it with OKAY while the register is held in reset, and the value is lost.
+     - serious
+     - The AXI domain sees the core's reset and holds its readies low while either reset is
+       asserted. A transfer accepted before the reset is answered with SLVERR.
+     - bench ``+test=core_reset`` and ``+test=axi_reset``
+   * - R8
+     - With ``ret_ready`` low until the return FIFO is full, a returning op starts, runs and
+       finds no room, so the return is lost or the pipe stalls.
+     - serious
+     - A return credit is taken at issue, counting returns in flight.
+     - bench ``+test=ret``
+   * - R9
+     - About 80 clock gates with a hand-built trunk and ``-clk_nets`` left 72 gated branches
+       unbalanced at 84 ps of skew.
+     - serious
+     - The tree builder builds the whole tree from the pin with the M5 clock-wire setting.
+     - clock tree run and the project's skew script
+   * - R10
+     - A stock tree of 300 ps at 52,000 cells, a 40 ps trunk and the 5% late derate give about
+       357 ps, over the 350 ps limit.
+     - serious
+     - A budget of 50 ps to the root and 270 ps for the tree with its gate, with SLVT clock
+       cells if needed.
+     - clock tree run and the project's insertion script at SS
+   * - R11
+     - About 6,000 flip-flops swap to SDFHx1 after the floorplan, and taps add about 100 um2,
+       which gives 56% where 53% was meant.
+     - serious
+     - The core is sized from the scan-swapped netlist with taps and macros.
+     - floorplan run and its derivation in the specification, utilization figure of the CI
+       floorplan check
+   * - R12
+     - Soft blockages keep placement out of the channels where the bank port registers must
+       sit, and about 864 SRAM inputs needing five hold buffers each add some 4,300 cells.
+     - serious
+     - SRAM clock pins run about 50 ps early so that hold is met by skew. Channels are sized
+       from their cells and pins, at least 12 um between register-file banks, and only the
+       part behind the mouths is soft-blocked.
+     - placement and global-route runs, with the congestion map and the hold-buffer count
+   * - R13
+     - 42 um of data banks, 28 um of register file and a south-half MAC add to 130 um against
+       a core 121 um high.
+     - minor
+     - Bands of 42, about 10, 28 and 35 to 40 um from north to south.
+     - floorplan run and its picture
+   * - R14
+     - A leaf with 25 flip-flops and a 25 fF macro clock pin reaches about 80 ps of slew at TT,
+       over the 60 ps limit.
+     - minor
+     - Macro clock pins get their own drivers.
+     - ``signoff`` clocks check
+   * - R15
+     - The platform marks SDF and ICG cells don't-use, and the SDFH Liberty has no test cell,
+       so ``scan_replace`` finds nothing.
+     - minor
+     - Our own script swaps and stitches, with those cells freed.
+     - scan run and the project's scan flush simulation
