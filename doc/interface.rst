@@ -562,6 +562,10 @@ Requests that meet
    * - AXI transfer and core reset
      - see `Resets`_
 
+A store that writes one word more than once (repeated indices, or a stride of 0 or 1,024)
+writes each element alone, so a fill or drain on that word can fall between two of its
+element writes. Each element write is atomic, and nothing enters a read-modify-write.
+
 Fill and drain requests take the data banks in the cycles that the LSU does not use. When a
 fill or drain request has waited ``FILL_LIMIT`` cycles, the next LSU op is held at issue for
 one cycle so that the request is granted. A started LSU op is never held or pre-empted.
