@@ -1,0 +1,140 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+# SETTINGS
+FLOW_DIR ?= build/flow
+NUM_CORES ?= 8
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+REGFILE_LIB ?= $(FLOW_DIR)/macros/fakeregfile_64x64.lib
+SIGNOFF_CONFIG ?= signoff/vpu.toml
+
+# The platform overwrites DONT_USE_CELLS from a design's configuration, so it is given on make's
+# command line. SDF* and ICG* are freed, and DFFHQx4 is barred because it has no scan twin.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
+
+FLOW := $(abspath $(FLOW_DIR))
+HASH := $(FLOW)/hash
+LOGS := $(FLOW)/logs
+ORFS_RESULTS := $(FLOW)/orfs/results/asap7/vpu/base
+ORFS_REPORTS := $(FLOW)/orfs/reports/asap7/vpu/base
+
+STAGE_ENV := PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW) PROJECT_DIR=$(PROJECT_DIR) REGFILE_LIB=$(abspath $(REGFILE_LIB))
+OPENROAD := $(STAGE_ENV) openroad -exit -no_init -threads $(NUM_CORES)
+
+COMMON_TCL := flow/settings.tcl flow/common.tcl
+
+.PHONY: all synth floorplan place ci-flow check-floorplan test-check-floorplan clean-flow FORCE
+all: place
+
+# CONTENT HASHES
+# A stage runs again only when the content of its inputs changes: each hash file is rewritten
+# only when its sum changes, and a stage's sum includes the sum of the stage before it.
+define hash
+	@mkdir -p $(HASH)
+	@{ md5sum $(1); echo "$(2)"; } | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+$(HASH)/regfile_lib.md5: FORCE
+	$(call hash,macros/gen_regfile_lib.py $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef)
+
+$(HASH)/synth.md5: $(HASH)/regfile_lib.md5 FORCE
+	$(call hash,$(RTL_FILES) flow/config.mk constraints/func.sdc $<,$(SYNTH_DONT_USE) $(RTL_FILES))
+
+$(HASH)/2_1_scan.md5: $(HASH)/synth.md5 FORCE
+	$(call hash,$< $(COMMON_TCL) flow/scan.tcl flow/scan_swap.tcl constraints/func.sdc)
+
+$(HASH)/2_2_floorplan.md5: $(HASH)/2_1_scan.md5 FORCE
+	$(call hash,$< $(COMMON_TCL) flow/floorplan.tcl)
+
+$(HASH)/2_3_macros.md5: $(HASH)/2_2_floorplan.md5 FORCE
+	$(call hash,$< $(COMMON_TCL) flow/macro_place.tcl)
+
+$(HASH)/2_4_pins.md5: $(HASH)/2_3_macros.md5 FORCE
+	$(call hash,$< $(COMMON_TCL) flow/pin_place.tcl)
+
+$(HASH)/2_5_taps.md5: $(HASH)/2_4_pins.md5 FORCE
+	$(call hash,$< $(COMMON_TCL) flow/tapcell.tcl)
+
+$(HASH)/2_6_pdn.md5: $(HASH)/2_5_taps.md5 FORCE
+	$(call hash,$< $(COMMON_TCL) flow/pdn.tcl)
+
+$(HASH)/3_1_global.md5: $(HASH)/2_6_pdn.md5 FORCE
+	$(call hash,$< $(COMMON_TCL) flow/global_place.tcl)
+
+$(HASH)/3_2_stitch.md5: $(HASH)/3_1_global.md5 FORCE
+	$(call hash,$< $(COMMON_TCL) flow/scan.tcl flow/scan_stitch.tcl)
+
+$(HASH)/3_3_repair.md5: $(HASH)/3_2_stitch.md5 FORCE
+	$(call hash,$< $(COMMON_TCL) flow/repair.tcl)
+
+$(HASH)/3_4_placed.md5: $(HASH)/3_3_repair.md5 FORCE
+	$(call hash,$< $(COMMON_TCL) flow/detail_place.tcl)
+
+# REGISTER-FILE LIBERTY
+$(REGFILE_LIB): $(HASH)/regfile_lib.md5
+	python3 macros/gen_regfile_lib.py --lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef --out $@
+
+# SYNTHESIS
+# ORFS synthesizes from a clean slate each time its inputs change.
+synth: $(FLOW)/1_synth.v
+
+$(FLOW)/1_synth.v: $(HASH)/synth.md5 | $(REGFILE_LIB)
+	@mkdir -p $(LOGS) $(FLOW)/reports
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(FLOW)/orfs \
+	  PROJECT_DIR=$(PROJECT_DIR) RTL_FILES="$(abspath $(RTL_FILES))" REGFILE_LIB=$(abspath $(REGFILE_LIB)) \
+	  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(SYNTH_DONT_USE)" clean_synth synth 2>&1 | tee $(LOGS)/1_synth.log
+	cp $(ORFS_REPORTS)/synth_stat.txt $(FLOW)/reports/synth_stat.txt
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+
+# OPENROAD STAGES
+define stage
+$(FLOW)/$(1).odb: $(HASH)/$(1).md5 | $(2)
+	@mkdir -p $(LOGS) $(FLOW)/reports
+	rm -f $$@
+	$(OPENROAD) flow/$(3).tcl 2>&1 | tee $(LOGS)/$(1).log
+endef
+
+$(eval $(call stage,2_1_scan,$(FLOW)/1_synth.v,scan_swap))
+$(eval $(call stage,2_2_floorplan,$(FLOW)/2_1_scan.odb,floorplan))
+$(eval $(call stage,2_3_macros,$(FLOW)/2_2_floorplan.odb,macro_place))
+$(eval $(call stage,2_4_pins,$(FLOW)/2_3_macros.odb,pin_place))
+$(eval $(call stage,2_5_taps,$(FLOW)/2_4_pins.odb,tapcell))
+$(eval $(call stage,2_6_pdn,$(FLOW)/2_5_taps.odb,pdn))
+$(eval $(call stage,3_1_global,$(FLOW)/2_6_pdn.odb,global_place))
+$(eval $(call stage,3_2_stitch,$(FLOW)/3_1_global.odb,scan_stitch))
+$(eval $(call stage,3_3_repair,$(FLOW)/3_2_stitch.odb,repair))
+$(eval $(call stage,3_4_placed,$(FLOW)/3_3_repair.odb,detail_place))
+
+floorplan: $(FLOW)/2_6_pdn.odb
+
+place: $(FLOW)/3_4_placed.odb
+
+# CHECKS
+# The floorplan is judged on the database with taps, where the starting utilization is
+# defined, and the chains on the stitched one.
+check-floorplan: $(FLOW)/2_5_taps.odb $(FLOW)/3_2_stitch.odb
+	$(STAGE_ENV) CHECK_DB=$(FLOW)/2_5_taps.odb openroad -exit -no_init flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+	$(STAGE_ENV) CHECK_DB=$(FLOW)/3_2_stitch.odb openroad -exit -no_init flow/check_floorplan.tcl 2>&1 | tee -a $(LOGS)/check_floorplan.log
+
+# The same check on settings that break the targets must fail.
+test-check-floorplan: $(FLOW)/2_5_taps.odb
+	if $(STAGE_ENV) CHECK_DB=$(FLOW)/2_5_taps.odb CHECK_SETTINGS=tests/cases/flow_settings_off_target.tcl \
+	  openroad -exit -no_init flow/check_floorplan.tcl > $(LOGS)/check_floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan passed settings that break the targets"; exit 1; fi
+	grep -q 'FLW-0060' $(LOGS)/check_floorplan_bad.log
+
+ci-flow: check-floorplan test-check-floorplan
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/3_2_stitch.odb
+
+clean-flow:
+	rm -rf $(FLOW)
+
+FORCE:
+
+include checks/checks.mk

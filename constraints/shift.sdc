@@ -1,0 +1,75 @@
+# Times in ps and loads in fF, the units of the ASAP7 Liberty.
+
+# CLOCKS
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name s_axi_aclk -period 10000 [get_ports s_axi_aclk]
+set_clock_uncertainty -setup 40 [get_clocks {clk s_axi_aclk}]
+set_clock_uncertainty -hold 10 [get_clocks {clk s_axi_aclk}]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# MODE
+# Scan shift holds scan_en high, so every scan flop takes its scan input and every clock
+# gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM macros have a typical view only, so their delays carry 10% each way.
+set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+
+# DRIVE AND LOAD
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# CLK: OP INPUT, SCALAR RETURN AND CORE RESET, WEST
+set core [at_mean_arrival clk]
+set west_in [get_ports {op_valid op_data[*] ret_ready rst_n}]
+set_input_delay {*}$core -max 2000 $west_in
+set_input_delay {*}$core -min 0 $west_in
+set west_out [get_ports {op_ready ret_valid ret_thread[*] ret_data[*]}]
+set_output_delay {*}$core -max 2000 $west_out
+set_output_delay {*}$core -min 0 $west_out
+
+# CLK: FILL AND DRAIN, NORTH
+set north_in [get_ports {fill_valid fill_addr[*] fill_data[*] drain_req_valid drain_req_addr[*] drain_ready}]
+set_input_delay {*}$core -max 2000 $north_in
+set_input_delay {*}$core -min 0 $north_in
+set north_out [get_ports {fill_ready drain_req_ready drain_valid drain_data[*]}]
+set_output_delay {*}$core -max 2000 $north_out
+set_output_delay {*}$core -min 0 $north_out
+
+# CLK: SCAN CHAINS 0 TO 6, SOUTH
+set core_scan_in [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$core -max 2000 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core -max 2000 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+
+# S_AXI_ACLK: AXI4-LITE SLAVE, EAST
+set axi [at_mean_arrival s_axi_aclk]
+set axi_in [get_ports {s_axi_aresetn s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
+  s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
+set_input_delay {*}$axi -max 2000 $axi_in
+set_input_delay {*}$axi -min 0 $axi_in
+set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
+  s_axi_rdata[*] s_axi_rresp[*]}]
+set_output_delay {*}$axi -max 2000 $axi_out
+set_output_delay {*}$axi -min 0 $axi_out
+
+# S_AXI_ACLK: SCAN CHAIN 7, SOUTH
+set_input_delay {*}$axi -max 2000 [get_ports {scan_in[7]}]
+set_input_delay {*}$axi -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$axi -max 2000 [get_ports {scan_out[7]}]
+set_output_delay {*}$axi -min 0 [get_ports {scan_out[7]}]

@@ -1,0 +1,203 @@
+source [file dirname [info script]]/settings.tcl
+
+suppress_message STA 1212
+
+proc read_views {} {
+  global tech_lef cell_lefs macro_lefs cell_libs macro_libs
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  foreach lib [concat $cell_libs $macro_libs] {
+    read_liberty $lib
+  }
+}
+
+# A name in the SDC that matches nothing is only a warning in OpenSTA, so the log of the
+# read is searched for it and the stage stops.
+proc read_constraints {} {
+  global sdc_file
+  utl::teeStringBegin
+  set failed [catch {read_sdc $sdc_file} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    utl::error FLW 1 "reading $sdc_file failed: $message"
+  }
+  foreach line [split $log "\n"] {
+    if {[regexp {not found|matches no|no (ports|pins|cells|nets|clocks) matched} $line]} {
+      utl::error FLW 2 "$sdc_file names something that is not in the design: $line"
+    }
+  }
+}
+
+proc set_parasitics {} {
+  global platform_dir signal_layers clock_layers
+  source $platform_dir/setRC.tcl
+
+  # The platform gives M8 and M9 no resistance, which stops any drop analysis.
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+
+  if {[llength [[ord::get_db_block] getTrackGrids]]} {
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  }
+}
+
+proc open_stage {database} {
+  global flow_dir
+  read_views
+  read_db $flow_dir/$database.odb
+  read_constraints
+  set_parasitics
+  set_dont_use $::dont_use_cells
+}
+
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+}
+
+proc save_stage {database} {
+  global flow_dir
+  write_db $flow_dir/$database.odb
+}
+
+# STAGE CHECKS
+proc check_constraints {} {
+  if {![check_setup -verbose]} {
+    utl::error FLW 3 "check_setup found unconstrained or unclocked logic"
+  }
+}
+
+proc macro_instances {} {
+  global regfile_master databank_master
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in [list $regfile_master $databank_master]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc check_macros {expected} {
+  global macro_orients
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set macros [macro_instances]
+  set faults {}
+  if {[llength $macros] != $expected} {
+    lappend faults "[llength $macros] macros where $expected are expected"
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && $inst ni $macros} {
+      lappend faults "[$inst getName] is a block of an unknown master"
+    }
+  }
+  set boxes {}
+  foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend faults "$name is [$inst getPlacementStatus], not fixed"
+    }
+    if {[$inst getOrient] ni $macro_orients} {
+      lappend faults "$name is turned to [$inst getOrient]"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name reaches outside the core"
+    }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid || $y % $grid} {
+      lappend faults "$name is off the manufacturing grid"
+    }
+    foreach {other other_box} $boxes {
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend faults "$name overlaps $other"
+      }
+    }
+    lappend boxes $name $box
+  }
+  if {[llength $faults]} {
+    utl::error FLW 4 "illegal macros: [join $faults {; }]"
+  }
+}
+
+proc check_supplies {} {
+  set faults {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        lappend faults "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $faults]} {
+    utl::error FLW 5 "[llength $faults] supply pins are not on a supply net of their kind, first [lrange $faults 0 4]"
+  }
+}
+
+proc check_grid {} {
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+      utl::error FLW 6 "$net grid: $message"
+    }
+  }
+}
+
+# REPORTS
+proc cell_summary {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set area 0.0
+  set cells 0
+  set slvt 0
+  set buffers 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+    if {[regexp {^(BUF|HB)} [$master getName]]} {
+      incr buffers
+    }
+  }
+  set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+  return [dict create cells $cells buffers $buffers slvt_pct [expr {100.0 * $slvt / $cells}] \
+    utilization_pct [expr {100.0 * $area / $core_area}]]
+}
+
+proc report_stage {name} {
+  global flow_dir
+  estimate_parasitics -placement
+  set summary [cell_summary]
+  set lines [list \
+    [format "cells %d, buffers %d, SLVT %.1f%%, utilization %.2f%%" [dict get $summary cells] \
+      [dict get $summary buffers] [dict get $summary slvt_pct] [dict get $summary utilization_pct]] \
+    [format "setup WNS %.1f ps, TNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]]
+  utl::info FLW 10 "$name: [join $lines {, }]"
+
+  lappend lines "worst paths (slack ps, start, end):"
+  set paths {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
+    lappend paths [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+  foreach path [lrange [lsort -real -index 0 $paths] 0 9] {
+    lappend lines [format "  %8.1f  %s  %s" {*}$path]
+  }
+  set report [open $flow_dir/reports/$name.txt w]
+  puts $report [join $lines "\n"]
+  close $report
+}

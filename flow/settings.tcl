@@ -1,0 +1,68 @@
+# VIEWS
+set platform_dir $::env(PLATFORM_DIR)
+set flow_dir $::env(FLOW_DIR)
+set sdc_file $::env(PROJECT_DIR)/constraints/func.sdc
+set design_name vpu
+
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+set cell_libs {}
+foreach vt {L R SL} {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  foreach group {AO_${vt}VT_SS_nldm_211120.lib.gz INVBUF_${vt}VT_SS_nldm_220122.lib.gz
+                 OA_${vt}VT_SS_nldm_211120.lib.gz SIMPLE_${vt}VT_SS_nldm_211120.lib.gz
+                 SEQ_${vt}VT_SS_nldm_220123.lib} {
+    lappend cell_libs $platform_dir/lib/NLDM/asap7sc7p5t_[subst $group]
+  }
+}
+set macro_lefs [list $platform_dir/lef/fakeregfile_64x64.lef $platform_dir/lef/fakeram_256x64.lef]
+set macro_libs [list $::env(REGFILE_LIB) $platform_dir/lib/NLDM/fakeram_256x64.lib]
+
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*}
+
+# FLOORPLAN
+set target_utilization 0.53
+set die_aspect 1.25                     ;# width over height
+set core_margin 1.08                    ;# um on every side, four rows
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+
+# MACROS
+set regfile_master fakeregfile_64x64
+set databank_master fakeram_256x64
+set macro_orients {R0 MY}
+set macro_halo_x 1.5                    ;# um of rows cut beside a macro
+set macro_halo_y 1.35                   ;# um of rows cut above and below a macro
+set databank_channel 15.0               ;# um between the banks of a data-bank pair
+set regfile_channel 14.0                ;# um between the banks of a register-file pair, 12 at least
+set lsu_strip 10.0                      ;# um between data banks and register-file banks
+set channel_mouth 6.0                   ;# um left open at each end of a channel
+
+# PINS
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_corner_keepout 2.0              ;# um
+
+# POWER GRID
+set power_pin_layers {M8 M9}
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# SCAN
+set scan_chains 8
+set axi_scan_chain 7
+set scan_flop_of {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+}
+
+# ROUTING
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+
+# PLACEMENT
+set place_density 0.62
