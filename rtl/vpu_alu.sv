@@ -214,7 +214,6 @@ module vpu_alu (
   logic [2:0]  permute_vd;
   logic [3:0]  permute_last;
   logic [15:0] permute_elem_en;
-  logic [63:0] permute_scalar;
 
   assign permute_start = beat_permute && beat_first;
 
@@ -230,7 +229,6 @@ module vpu_alu (
     permute_vd <= pending_vd;
     permute_last <= pending_last;
     permute_elem_en <= pending_elem_en;
-    permute_scalar <= pending_scalar;
   end
 
   // PERMUTE BUFFER
@@ -291,11 +289,32 @@ module vpu_alu (
     end
   endfunction
 
+  // PERMUTE ORDER
+  // The index pair of the next output beat sits in the low byte of a shift register, so the
+  // scalar's byte select stays off the path to the result bus.
+  logic [63:0] permute_order;
+  logic        order_clk;
+
+  vpu_clock_gate u_order_gate (
+    .clk         (clk),
+    .enable      (permute_start || permute_output),
+    .test_enable (scan_en),
+    .gated_clk   (order_clk)
+  );
+
+  always_ff @(posedge order_clk) begin
+    if (permute_start) begin
+      permute_order <= pending_scalar;
+    end else begin
+      permute_order <= permute_order >> 8;
+    end
+  end
+
   logic [7:0]  permute_indices;
   logic [63:0] permute_data;
   logic [1:0]  permute_bank;
 
-  assign permute_indices = permute_scalar[8*permute_beat +: 8];
+  assign permute_indices = permute_order[7:0];
   assign permute_data = {source_element(permute_indices[7:4]), source_element(permute_indices[3:0])};
   assign permute_bank = permute_vd[1:0] + permute_thread;
 
