@@ -426,7 +426,7 @@ clock domain. Fields not listed read as 0 and ignore writes.
      - RW1C
      - 0x0
      - [0] ``ILLEGAL_OP``, write 1 to clear. [5:4] ``THREAD``, read only: thread of the
-       first illegal op since ``ILLEGAL_OP`` was last clear.
+       first illegal op since ``ILLEGAL_OP`` was last clear, and 0 while ``ILLEGAL_OP`` is 0.
    * - 0x00C
      - ``FILL_LIMIT``
      - RW

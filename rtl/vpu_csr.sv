@@ -127,7 +127,7 @@ module vpu_csr (
       error_thread <= 2'd0;
     end else begin
       error_illegal <= ev_illegal || (error_illegal && !error_clear);
-      if (ev_illegal && !error_illegal) begin
+      if (ev_illegal && (!error_illegal || error_clear)) begin
         error_thread <= ev_illegal_thread;
       end
     end
@@ -196,7 +196,7 @@ module vpu_csr (
       end
       ADDR_ERROR: begin
         read_value[0] = error_illegal && !error_clear;
-        read_value[5:4] = error_thread;
+        read_value[5:4] = (error_illegal && !error_clear) ? error_thread : 2'd0;
       end
       ADDR_FILL_LIMIT: begin
         read_value[7:0] = write_fill_limit ? wr_data[7:0] : fill_limit;

@@ -3,9 +3,9 @@ design = "design.json"
 related_clocks = [["clk", "s_axi_aclk"]]
 
 [files]
-synth = "build/vpu/1_synth.v"
-odb = "build/vpu/6_final.odb"
-gds = "build/vpu/6_final.gds"
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -18,7 +18,7 @@ sdc = ["constraints/shift.sdc"]
 [[macro]]
 name = "fakeregfile_64x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
-lib = { typical = "build/macros/fakeregfile_64x64.lib" }
+lib = { typical = "build/flow/macros/fakeregfile_64x64.lib" }
 model = ["macros/fakeregfile_64x64.v"]
 
 [[macro]]

@@ -269,7 +269,7 @@ module tb_vpu_axi_csr;
       case (rd_addr)
         10'h000: value[1:0] = write_control ? wr_data[1:0] : {m_count_en, m_run};
         10'h001: value = {21'd0, lsu_busy, alu_busy, mac_busy, queued, 3'd0, idle};
-        10'h002: value = {26'd0, m_thread, 3'd0, m_illegal && !error_clear};
+        10'h002: value = {26'd0, (m_illegal && !error_clear) ? m_thread : 2'd0, 3'd0, m_illegal && !error_clear};
         10'h003: value[7:0] = write_fill ? wr_data[7:0] : m_fill;
         10'h00A: value[4:0] = m_chain;
         10'h00F: value = 32'h5650_5501;
@@ -304,7 +304,7 @@ module tb_vpu_axi_csr;
         m_fill <= wr_data[7:0];
       end
       m_illegal <= ev_illegal || (m_illegal && !error_clear);
-      if (ev_illegal && !m_illegal) begin
+      if (ev_illegal && (!m_illegal || error_clear)) begin
         m_thread <= ev_illegal_thread;
       end
       if (ev_illegal && error_clear) begin
