@@ -28,7 +28,7 @@ OPENROAD := $(STAGE_ENV) openroad -exit -no_init -threads $(NUM_CORES)
 
 COMMON_TCL := flow/settings.tcl flow/common.tcl
 
-.PHONY: all synth floorplan place ci-flow check-floorplan test-check-floorplan clean-flow FORCE
+.PHONY: all synth floorplan place picture ci-flow check-floorplan test-check-floorplan clean-flow FORCE
 all: place
 
 # CONTENT HASHES
@@ -131,6 +131,16 @@ test-check-floorplan: $(FLOW)/2_5_taps.odb
 
 ci-flow: check-floorplan test-check-floorplan
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/3_2_stitch.odb
+
+# LAYOUT PICTURE
+# Registers are drawn in their unit's colour, and cells whose names synthesis made up in grey.
+PYTHON_EXE ?= python3
+
+picture: $(FLOW)/reports/placed.png
+
+$(FLOW)/reports/placed.png: $(FLOW)/3_4_placed.odb flow/picture_dump.tcl flow/picture.py
+	PICTURE_DB=$< PICTURE_BOXES=$(FLOW)/reports/placed_boxes.txt openroad -exit -no_init flow/picture_dump.tcl > $(LOGS)/picture.log 2>&1
+	$(PYTHON_EXE) flow/picture.py $(FLOW)/reports/placed_boxes.txt $@
 
 clean-flow:
 	rm -rf $(FLOW)

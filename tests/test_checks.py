@@ -1,0 +1,106 @@
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+FLOW = ROOT / "build" / "flow"
+CASES = ROOT / "tests" / "cases"
+SCRATCH = ROOT / "build" / "checks" / "bad"
+PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
+STAGE_ENV = {
+    "PLATFORM_DIR": str(PLATFORM),
+    "FLOW_DIR": str(FLOW),
+    "PROJECT_DIR": str(ROOT),
+    "REGFILE_LIB": str(FLOW / "macros" / "fakeregfile_64x64.lib"),
+}
+
+
+def database(first, last="9"):
+    """The latest flow database of a stage from first up to, not including, last."""
+    stages = sorted(path for path in FLOW.glob("*.odb") if first <= path.stem < last)
+    if not stages:
+        pytest.fail(f"no flow database from stage {first} to {last} in {FLOW}: build the flow first")
+    return stages[-1]
+
+
+def run_check(command, env=None, timeout=1800):
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=timeout,
+                            env={**os.environ, **STAGE_ENV, **(env or {})})
+    lines = result.stdout.strip().splitlines()
+    return result.returncode, lines, result.stdout + result.stderr
+
+
+def expect_failure(command, fault, env=None):
+    code, lines, output = run_check(command, env)
+    assert code == 1, output
+    assert lines and lines[-1] == "CHECK FAIL", output
+    assert any(re.search(fault, line) for line in lines if line.startswith("FAULT:")), output
+
+
+def openroad(script, env):
+    result = subprocess.run(["openroad", "-exit", "-no_init", "-threads", "1", str(script)], cwd=ROOT,
+                            capture_output=True, text=True, timeout=1800, env={**os.environ, **STAGE_ENV, **env})
+    assert result.returncode == 0, result.stdout + result.stderr
+
+
+def test_four_state_finds_unreset_output():
+    expect_failure([sys.executable, "checks/four_state.py", "--rtl", str(CASES / "four_state_unreset.sv"),
+                    "--out", str(SCRATCH / "four_state")], r"s_axi_bvalid is X or Z .* phase power-up")
+
+
+def test_scan_flush_finds_swapped_scan_inputs():
+    SCRATCH.mkdir(parents=True, exist_ok=True)
+    stitched = database("3_2")
+    netlist = SCRATCH / "scan_stitched.v"
+    script = SCRATCH / "write_netlist.tcl"
+    script.write_text(f"read_db {stitched}\nwrite_verilog {netlist}\n")
+    openroad(script, {})
+
+    # Exchange the scan inputs of the tenth and the thousandth scan flop in netlist order.
+    text = netlist.read_text()
+    inputs = list(re.finditer(r"\.SI\(([^()]+)\)", text))
+    assert len(inputs) > 1000
+    first, second = inputs[10], inputs[1000]
+    assert first[1] != second[1]
+    swapped = (text[:first.start(1)] + second[1] + text[first.end(1):second.start(1)] + first[1]
+               + text[second.end(1):])
+    damaged = SCRATCH / "scan_swapped.v"
+    damaged.write_text(swapped)
+
+    expect_failure([sys.executable, "checks/scan_flush.py", "--netlist", str(damaged),
+                    "--chains-report", str(FLOW / "reports" / "scan_chains.txt"),
+                    "--out", str(SCRATCH / "scan_flush")], r"chain \d|the chains hold")
+
+
+def test_slvt_share_finds_slvt_heavy_netlist():
+    expect_failure([sys.executable, "checks/slvt_share.py", str(CASES / "slvt_heavy.v"),
+                    "--out", str(SCRATCH / "slvt_share")], r"SLVT share 42.86%")
+
+
+def test_utilization_finds_stretched_outline():
+    damaged = SCRATCH / "outline_stretched.odb"
+    SCRATCH.mkdir(parents=True, exist_ok=True)
+    openroad(CASES / "outline_stretched.tcl", {"SOURCE_DB": str(FLOW / "2_5_taps.odb"), "DAMAGED_DB": str(damaged)})
+    expect_failure(["openroad", "-exit", "-no_init", "-threads", "1", "checks/utilization.tcl"],
+                   r"outline width to height 1.5000", {"CHECK_DB": str(damaged)})
+
+
+def test_clock_tree_fails_without_tree():
+    expect_failure(["openroad", "-exit", "-no_init", "-threads", "3", "checks/clock_tree.tcl"],
+                   r"clk has no clock tree", {"CHECK_DB": str(database("3_1", "4"))})
+
+
+def test_accumulate_loop_finds_multicycle():
+    expect_failure(["openroad", "-exit", "-no_init", "-threads", "3", "checks/accumulate_loop.tcl"],
+                   r"exception on the accumulate loop: set_multicycle_path",
+                   {"CHECK_DB": str(database("3_1")), "CHECK_EXTRA_SDC": str(CASES / "accumulate_multicycle.sdc")})
+
+
+@pytest.mark.parametrize("case, fault", [("load_chain_slow.json", r"9 cycles, above"),
+                                         ("load_chain_missing.json", r"has no bench_load_chain_cycles")])
+def test_load_chain_finds_slow_or_missing_figure(case, fault):
+    expect_failure([sys.executable, "checks/load_chain.py", str(CASES / case)], fault)
