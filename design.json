@@ -44,6 +44,7 @@
   "bench": {
     "top": "vpu_tb",
     "files": [
+      "tb/vpu_tb_pkg.sv",
       "tb/vpu_tb.sv"
     ],
     "inc": [],
@@ -52,8 +53,20 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=chain",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=axi",
+      "+test=stores",
+      "+test=fill",
+      "+test=hazards",
+      "+test=ret",
+      "+test=model",
+      "+test=random +seed=1",
+      "+test=limits"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/vpu_model.py",

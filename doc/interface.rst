@@ -476,7 +476,9 @@ clock domain. Fields not listed read as 0 and ignore writes.
      - block identifier and version
 
 The counters are 32 bits wide and wrap. They count in the same cycles whether or not a
-counter is being read. The MAC busy share of a workload is ``100 * MAC_BEATS / CYCLES`` over
+counter is being read. A read returns a counter's value at the start of the core cycle in
+which it is performed, so a ``CYCLES`` read performed n cycles after the cycle of a
+``COUNT_CLEAR`` returns n - 1. The MAC busy share of a workload is ``100 * MAC_BEATS / CYCLES`` over
 a window that starts with a ``COUNT_CLEAR``. With one MAC lane a beat takes two cycles in the
 pipe and counts in both.
 

@@ -748,15 +748,24 @@ module vpu_lsu (
     assign bank_word[bank] = rdata_q;
   end
 
+  logic [7:0] fill_wait_q;
+  logic [7:0] drain_wait_q;
+
   // FILL AND DRAIN GRANT
-  // The vector LSU goes first, then fill, then drain, each in a free and unlocked bank.
+  // The vector LSU goes first, then fill, then drain, each in a free and unlocked bank. A
+  // drain that has waited fill_limit cycles, and longer than the fill, takes a shared bank
+  // first, since a stream of fills would otherwise win every slot that the hold frees.
   logic fill_bank_free;
   logic drain_bank_free;
+  logic same_bank;
+  logic drain_first;
 
   assign fill_bank_free = bank_free[fill_head_addr[1:0]];
   assign drain_bank_free = bank_free[drain_head_addr[1:0]];
-  assign fill_grant = fill_head_valid & fill_bank_free;
-  assign drain_grant = drain_head_valid & drain_bank_free & !(fill_grant & (fill_head_addr[1:0] == drain_head_addr[1:0]));
+  assign same_bank = fill_head_addr[1:0] == drain_head_addr[1:0];
+  assign drain_first = drain_head_valid & (drain_wait_q >= fill_limit) & (drain_wait_q > fill_wait_q);
+  assign fill_grant = fill_head_valid & fill_bank_free & !(drain_first & drain_bank_free & same_bank);
+  assign drain_grant = drain_head_valid & drain_bank_free & !(fill_grant & same_bank);
 
   // LOAD RESULT PIPE
   // Stage A is the bank access, B registers the macro output, C selects the elements.
@@ -967,9 +976,7 @@ module vpu_lsu (
   // FILL LIMIT
   // A request that has waited fill_limit cycles holds back the next issue slot. The gap
   // then frees every bank three cycles later, and no second hold follows for two cycles.
-  logic [7:0] fill_wait_q;
   logic [7:0] fill_wait_d;
-  logic [7:0] drain_wait_q;
   logic [7:0] drain_wait_d;
   logic       fill_expired_d;
   logic       drain_expired_d;
