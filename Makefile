@@ -145,6 +145,26 @@ $(FLOW)/reports/placed.png: $(FLOW)/3_4_placed.odb flow/picture_dump.tcl flow/pi
 clean-flow:
 	rm -rf $(FLOW)
 
+# TESTS
+# 'make ci' is the test command: the model's own tests, the unit benches, the testbench
+# through signoff with its mutants, and the flow through global placement with its checks.
+UNIT_BENCHES := $(sort $(wildcard tests/unit/*/run.sh))
+SIGNOFF_CORES ?= 8
+
+.PHONY: ci test-model test-unit bench
+
+test-model:
+	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+
+test-unit:
+	@for bench in $(UNIT_BENCHES); do echo "== $$bench"; bash $$bench > /dev/null 2>&1 || { echo "$$bench failed"; exit 1; }; done
+	@echo "$(words $(UNIT_BENCHES)) passed, 0 failed"
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/bench --only lock,design,bench,mutants
+
+ci: test-model test-unit bench ci-flow test-checks
+
 FORCE:
 
 include checks/checks.mk

@@ -114,7 +114,9 @@ against the limit of 8, and a consumer that issues up to two cycles later still 
      - 4
    * - ALU element op, issue to result bus
      - 5
-   * - ``VMUL`` and read-out, issue to result bus or return FIFO
+   * - ``VMUL`` with one lane, issue to result bus
+     - 8
+   * - read-out, issue to result bus or return FIFO
      - 7
    * - ``VLD``, issue to result bus
      - 6
@@ -126,13 +128,25 @@ against the limit of 8, and a consumer that issues up to two cycles later still 
 Throughput
 ----------
 
-The MAC pipe takes one beat per cycle, so a 16-element multiply-accumulate occupies it for 8
-cycles, and issue starts the next multiply op with no gap. A FIR or correlation step needs one
-load and one multiply-accumulate of 8 beats each, so the LSU and the MAC pipe both run near
-full occupancy when four threads interleave, and issue has seven free slots in every eight
-cycles for loads, read-outs and vector-length changes. The thread offset of one bank keeps the
+With one lane the MAC pipe takes one beat every two cycles, so a 16-element
+multiply-accumulate occupies it for 16 cycles, and issue starts the next multiply op with no
+gap. A FIR or correlation step needs one
+load of 8 cycles and one multiply-accumulate of 16, so the MAC pipe runs at full occupancy
+when four threads interleave, and issue has fifteen free slots in every sixteen cycles for
+loads, read-outs and vector-length changes. The thread offset of one bank keeps the
 four threads' reads of one register number in different banks. The target is a MAC busy share
 of at least 85% on the sustained workload of four threads running FIR and correlation.
+
+Size and MAC lanes
+------------------
+
+The cell count was an estimate of 50,000, and the number of complex MAC lanes moves it most.
+The first synthesis of the full RTL with two lanes gave 56,694 cells. Synthesized side by side,
+the same RTL gave 57,484 cells with two lanes and 50,803 with one, so the block is built with
+one lane (``MAC_LANES = 1``), which comes nearest the plan. The accumulators stay even and odd
+per thread, so results are identical and the MAC pipe takes each beat in two cycles, which
+halves its throughput. The planned size is corrected to 51,000 cells. The run records give the
+figures of each synthesis.
 
 Memories
 --------

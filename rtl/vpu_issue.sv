@@ -132,6 +132,21 @@ module vpu_issue #(
     logic [4:0]  busy_left;
   } stage_t;
 
+  typedef struct packed {
+    op_class_t  cls;
+    logic       shared;       // vs1 != vs2 in one bank, so d = 1
+    logic       single_read;  // vs1 = vs2 read once
+    logic       split;
+    logic       mask_en;
+    logic [2:0] last;
+    logic [1:0] rate;
+    logic [1:0] wstep;        // write spacing minus one
+    logic [3:0] first_write;  // L
+    logic [1:0] bank1;
+    logic [1:0] bank2;
+    logic [1:0] bankw;
+  } head_info_t;
+
   function automatic op_class_t classify(input logic [5:0] opcode);
     op_class_t c;
     c = '0;
@@ -283,21 +298,72 @@ module vpu_issue #(
   logic [3:0][22:5]      wtab_q;
 
   // HEAD PREDECODE
-  // Every head is classified in parallel with the load select, which keeps the select off
-  // the decoder's longest path.
-  op_class_t [3:0] head_cls;
-  logic [3:0]      head_shared;
-  logic [3:0]      head_split;
+  // Every head is decoded in parallel with the load select, which keeps the select off the
+  // decoder's longest path.
+  head_info_t [3:0] head;
+  op_class_t [3:0]  head_cls;
 
   for (genvar t = 0; t < 4; t++) begin : g_head
+    op_class_t  cls;
+    logic [1:0] vd;
+    logic [2:0] vs1;
+    logic [2:0] vs2;
     logic [9:0] word_step;
+    logic       shared;
+    logic       split;
+
+    assign cls = classify(head_op[t][93:88]);
+    assign vd = head_op[t][86:85];
+    assign vs1 = head_op[t][84:82];
+    assign vs2 = head_op[t][81:79];
 
     // A strided beat is split when its two elements fall in one bank but different words.
     assign word_step = 10'((head_op[t][26:16] + 11'(head_op[t][0])) >> 1);
-    assign head_cls[t] = classify(head_op[t][93:88]);
-    assign head_split[t] = head_cls[t].strided && word_step[1:0] == 2'd0 && word_step != 10'd0;
-    assign head_shared[t] = head_cls[t].read1 && head_cls[t].read2 && head_op[t][84:82] != head_op[t][81:79]
-                         && head_op[t][83:82] == head_op[t][80:79];
+    assign split = cls.strided && word_step[1:0] == 2'd0 && word_step != 10'd0;
+    assign shared = cls.read1 && cls.read2 && vs1 != vs2 && vs1[1:0] == vs2[1:0];
+
+    // rate of the reads, and spacing and first offset of the writes
+    always_comb begin
+      head[t] = '0;
+      head[t].cls = cls;
+      head[t].shared = shared;
+      head[t].single_read = cls.read1 && cls.read2 && vs1 == vs2;
+      head[t].split = split;
+      head[t].mask_en = head_op[t][78];
+      head[t].last = 3'((vl_q[t] - 5'd1) >> 1);
+      head[t].bank1 = vs1[1:0] + 2'(t);
+      head[t].bank2 = vs2[1:0] + 2'(t);
+      head[t].bankw = vd + 2'(t);
+      if (cls.alu) begin
+        head[t].rate = shared ? 2'd1 : 2'd0;
+        head[t].wstep = shared ? 2'd1 : 2'd0;
+        head[t].first_write = cls.perm ? 4'd13 : 4'd5 + 4'(shared);
+      end
+      if (cls.mac_mult) begin
+        head[t].rate = (ONE_LANE || shared) ? 2'd1 : 2'd0;
+        head[t].wstep = (ONE_LANE || shared) ? 2'd1 : 2'd0;
+        head[t].first_write = 4'd7 + 4'(shared) + 4'(ONE_LANE);
+      end
+      if (cls.accwr) begin
+        head[t].first_write = 4'd7;
+      end
+      if (cls.lsu) begin
+        if (cls.load) begin
+          head[t].wstep = split ? 2'd1 : 2'd0;
+          head[t].first_write = split ? 4'd7 : 4'd6;
+        end else if (cls.indexed && !cls.read1) begin
+          head[t].rate = 2'd1;
+          head[t].wstep = 2'd1;
+          head[t].first_write = 4'd9;
+        end else if (cls.indexed) begin
+          head[t].rate = 2'd3;
+        end else if (cls.strided) begin
+          head[t].rate = split ? 2'd3 : 2'd1;
+        end
+      end
+    end
+
+    assign head_cls[t] = cls;
   end
 
   // STAGE LOAD
@@ -308,11 +374,8 @@ module vpu_issue #(
   logic [3:0]  load_want;
   logic [3:0]  load_sel;
   logic [1:0]  load_thread;
-  logic [95:0] load_op;
   logic        load_any;
-  op_class_t   dec_cls;
-  logic        dec_shared;
-  logic        dec_split;
+  head_info_t  info;
 
   assign load_want = head_valid & ~st_valid;
 
@@ -336,15 +399,9 @@ module vpu_issue #(
   assign load_thread = {load_sel[3] || load_sel[2], load_sel[3] || load_sel[1]};
 
   always_comb begin
-    load_op = '0;
-    dec_cls = '0;
-    dec_shared = 1'b0;
-    dec_split = 1'b0;
+    info = '0;
     for (int t = 0; t < 4; t++) begin
-      load_op = load_op | ({96{load_sel[t]}} & head_op[t]);
-      dec_cls = dec_cls | ({$bits(op_class_t){load_sel[t]}} & head_cls[t]);
-      dec_shared = dec_shared || (load_sel[t] && head_shared[t]);
-      dec_split = dec_split || (load_sel[t] && head_split[t]);
+      info = info | ({$bits(head_info_t){load_sel[t]}} & head[t]);
     end
   end
 
@@ -358,121 +415,69 @@ module vpu_issue #(
 
   // DECODE
   stage_t      dec;
-  logic [1:0]  dec_vd;
-  logic [2:0]  dec_vs1;
-  logic [2:0]  dec_vs2;
-  logic        dec_mask_en;
-  logic [4:0]  dec_vl;
-  logic [2:0]  dec_last;
   logic [1:0]  rate_shift;
-  logic [1:0]  wstep;
-  logic [3:0]  first_write;
   logic [4:0]  r_last;
   logic [4:0]  r_beats;
   logic [2:0]  last_write;
-  logic [1:0]  bank1;
-  logic [1:0]  bank2;
-  logic [1:0]  bankw;
   logic [31:0] read_pattern;
   logic [31:2] slot1;
   logic [31:2] slot2;
   logic [23:5] slotw;
 
-  assign dec_vd = load_op[86:85];
-  assign dec_vs1 = load_op[84:82];
-  assign dec_vs2 = load_op[81:79];
-  assign dec_mask_en = load_op[78];
-  assign dec_vl = vl_q[load_thread];
-  assign dec_last = 3'((dec_vl - 5'd1) >> 1);
-
-
   always_comb begin
     dec = '0;
-    dec.cls = dec_cls;
-    dec.last = dec_last;
-    dec.delay = dec_shared;
-
-    // rate of the reads, and spacing and first offset of the writes
-    dec.rate = 2'd0;
-    wstep = 2'd0;
-    first_write = 4'd0;
-    if (dec_cls.alu) begin
-      dec.rate = dec_shared ? 2'd1 : 2'd0;
-      wstep = dec.rate;
-      first_write = dec_cls.perm ? 4'd13 : 4'd5 + 4'(dec_shared);
-    end
-    if (dec_cls.mac_mult) begin
-      dec.rate = (ONE_LANE || dec_shared) ? 2'd1 : 2'd0;
-      wstep = dec.rate;
-      first_write = 4'd7 + 4'(dec_shared) + 4'(ONE_LANE);
-    end
-    if (dec_cls.accwr) begin
-      first_write = 4'd7;
-    end
-    if (dec_cls.lsu) begin
-      if (dec_cls.load) begin
-        wstep = dec_split ? 2'd1 : 2'd0;
-        first_write = dec_split ? 4'd7 : 4'd6;
-      end else if (dec_cls.indexed && !dec_cls.read1) begin
-        dec.rate = 2'd1;
-        wstep = 2'd1;
-        first_write = 4'd9;
-      end else if (dec_cls.indexed) begin
-        dec.rate = 2'd3;
-      end else if (dec_cls.strided) begin
-        dec.rate = dec_split ? 2'd3 : 2'd1;
-      end
-    end
+    dec.cls = info.cls;
+    dec.last = info.last;
+    dec.rate = info.rate;
+    dec.delay = info.shared;
 
     // chaining
-    dec.chainable = !dec_mask_en && wstep == 2'd0 && (dec_cls.alu || dec_cls.vmul || dec_cls.load) && !dec_cls.compare;
-    dec.chain_load = dec_cls.load && !dec_split;
+    dec.chainable = !info.mask_en && info.wstep == 2'd0 && (info.cls.alu || info.cls.vmul || info.cls.load)
+                 && !info.cls.compare;
+    dec.chain_load = info.cls.load && !info.split;
 
     // slots of each bank, bit k for cycle I+k
-    bank1 = dec_vs1[1:0] + load_thread;
-    bank2 = dec_vs2[1:0] + load_thread;
-    bankw = dec_vd + load_thread;
-    read_pattern = beat_slots(dec.rate, dec_last);
-    last_write = dec_cls.accwr ? 3'd0 : dec_last;
+    read_pattern = beat_slots(info.rate, info.last);
+    last_write = info.cls.accwr ? 3'd0 : info.last;
     slot1 = '0;
     slot2 = '0;
     slotw = '0;
-    if (dec_cls.read1) begin
+    if (info.cls.read1) begin
       slot1 = 30'(read_pattern);
     end
-    if (dec_cls.read2 && !(dec_cls.read1 && dec_vs1 == dec_vs2)) begin
-      slot2 = 30'(read_pattern << dec_shared);
+    if (info.cls.read2 && !info.single_read) begin
+      slot2 = 30'(read_pattern << info.shared);
     end
-    if (dec_cls.write) begin
-      slotw = 19'(beat_slots(wstep, last_write) << (first_write - 4'd5));
+    if (info.cls.write) begin
+      slotw = 19'(beat_slots(info.wstep, last_write) << (info.first_write - 4'd5));
     end
     for (int k = 0; k < 4; k++) begin
-      dec.read_slots[k] = ({30{bank1 == 2'(k)}} & slot1) | ({30{bank2 == 2'(k)}} & slot2);
-      dec.write_slots[k] = {19{bankw == 2'(k)}} & slotw;
+      dec.read_slots[k] = ({30{info.bank1 == 2'(k)}} & slot1) | ({30{info.bank2 == 2'(k)}} & slot2);
+      dec.write_slots[k] = {19{info.bankw == 2'(k)}} & slotw;
     end
 
     // counters loaded at issue
-    rate_shift = (dec.rate == 2'd3) ? 2'd2 : {1'b0, dec.rate[0]};
-    r_last = 5'(dec_last) << rate_shift;
+    rate_shift = (info.rate == 2'd3) ? 2'd2 : {1'b0, info.rate[0]};
+    r_last = 5'(info.last) << rate_shift;
     r_beats = r_last + (5'd1 << rate_shift);
-    dec.wr_left = 5'(first_write) + (5'(last_write) << wstep[0]);
-    dec.rd_left = (r_last + 5'(dec_shared) > 5'd2) ? r_last + 5'(dec_shared) - 5'd2 : 5'd0;
-    dec.acc_left = r_beats + 5'(dec_shared) + 5'd1;
-    dec.mask_left = r_last + 5'(dec_shared) + 5'd5;
-    dec.pipe_left = dec_cls.perm ? 5'(dec_last) + 5'd8 : r_beats - 5'd1;
+    dec.wr_left = 5'(info.first_write) + (5'(last_write) << info.wstep[0]);
+    dec.rd_left = (r_last + 5'(info.shared) > 5'd2) ? r_last + 5'(info.shared) - 5'd2 : 5'd0;
+    dec.acc_left = r_beats + 5'(info.shared) + 5'd1;
+    dec.mask_left = r_last + 5'(info.shared) + 5'd5;
+    dec.pipe_left = info.cls.perm ? 5'(info.last) + 5'd8 : r_beats - 5'd1;
 
     // A one-lane MAC holds the last beat of a shared-bank op in S0 until I+2n+4, so the
     // next multiply waits one cycle more than r*n, in case its first beat has d = 0.
-    if (dec_cls.mac_mult && ONE_LANE && dec_shared) begin
+    if (info.cls.mac_mult && ONE_LANE && info.shared) begin
       dec.pipe_left = r_beats;
     end
-    dec.vmul_left = r_last + 5'(dec_shared) + 5'(ONE_LANE);
-    if (dec_cls.readout) begin
+    dec.vmul_left = r_last + 5'(info.shared) + 5'(ONE_LANE);
+    if (info.cls.readout) begin
       dec.busy_left = 5'd7;
-    end else if (dec_cls.accum) begin
-      dec.busy_left = r_last + 5'(dec_shared) + 5'(ONE_LANE) + 5'd6;
+    end else if (info.cls.accum) begin
+      dec.busy_left = r_last + 5'(info.shared) + 5'(ONE_LANE) + 5'd6;
     end else begin
-      dec.busy_left = r_last + 5'(first_write);
+      dec.busy_left = r_last + 5'(info.first_write);
     end
   end
 
@@ -692,6 +697,7 @@ module vpu_issue #(
   end
 
   // VECTOR LENGTH AND MASKS
+  // The ALU's mask write never meets a SETMASK of the same mask, which waits for it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int t = 0; t < 4; t++) begin
@@ -700,14 +706,17 @@ module vpu_issue #(
         mask_q[t][1] <= 16'hFFFF;
       end
     end else begin
-      if (take && granted.cls.setvl) begin
-        vl_q[grant_thread] <= {1'b0, granted_op[3:0]} + 5'd1;
-      end
-      if (take && granted.cls.setmask) begin
-        mask_q[grant_thread][granted_op[77]] <= granted_op[15:0];
-      end
-      if (mask_valid) begin
-        mask_q[mask_thread][mask_sel] <= mask_value;
+      for (int t = 0; t < 4; t++) begin
+        if (grant[t] && st[t].cls.setvl) begin
+          vl_q[t] <= {1'b0, head_op[t][3:0]} + 5'd1;
+        end
+        for (int m = 0; m < 2; m++) begin
+          if (grant[t] && st[t].cls.setmask && head_op[t][77] == 1'(m)) begin
+            mask_q[t][m] <= head_op[t][15:0];
+          end else if (mask_valid && mask_thread == 2'(t) && mask_sel == 1'(m)) begin
+            mask_q[t][m] <= mask_value;
+          end
+        end
       end
     end
   end

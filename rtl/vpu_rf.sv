@@ -159,6 +159,7 @@ module vpu_rf (
     assign read1_valid[p] = active && read1 && phase == 2'd0;
     assign read1_bank[p] = vs1[1:0] + thread;
     assign read1_addr[p] = {thread, vs1[2], beat};
+
     // With both sources in one bank the MAC's vs1 waits in a hold register and joins vs2,
     // because a one-lane MAC keeps a beat in S0 for two cycles.
     if (p == 0) begin : g_hold
