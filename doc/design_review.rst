@@ -30,7 +30,7 @@ their plusargs in ``design.json``. Flow runs have a record in ``runs/``.
      - serious
      - Requests are toggles that the core acts on only in ``axi_phase`` cycles. Answers are
        toggles with their data held as levels.
-     - bench ``+test=axi``, unit bench ``tests/unit/vpu_axi``
+     - bench ``+test=axi``, unit bench ``tests/unit/vpu_axi_csr``
    * - R3
      - A unit-stride store of VL 4 at element address 1 puts one element in each half of word 1
        in beats 0 and 1. Both are read-modify-writes, and the second reads the word before the

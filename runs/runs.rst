@@ -1,0 +1,55 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at SS with ideal clocks and the
+typical-only SRAM views until the clock tree is built, so every slack so far is an estimate.
+Hold, overflow and DRC are not measured before global routing and the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - 01
+     - synthesis, two lanes
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 7,383
+     - ``01-first-synthesis.rst``
+   * - 02
+     - synthesis, one and two lanes
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 6,682 and 7,470
+     - ``02-mac-lanes.rst``
+   * - 03
+     - detailed placement, two lanes
+     - +48.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - 8,194 after the scan swap
+     - ``03-placement-two-lanes.rst``
+   * - 04
+     - detailed placement, one lane
+     - +87.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 7,141 after the scan swap
+     - ``04-placement-one-lane.rst``
