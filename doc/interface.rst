@@ -70,9 +70,9 @@ Op input (west edge, ``clk``):
 
 An op is transferred in a cycle with ``op_valid`` and ``op_ready`` both high. ``op_ready``
 comes from a register and does not depend on ``op_valid`` or ``op_data`` in the same cycle.
-Ops are accepted in order into a two-entry input buffer and then into one four-entry queue per
-thread. When the queue of the thread at the head of the input buffer is full, acceptance
-stops for every thread until that queue has room.
+Ops are accepted in order into a one-entry input buffer and then into one four-entry queue per
+thread. When the queue of the thread of the op in the input buffer is full, acceptance stops
+for every thread until that queue has room.
 
 Scalar return (west edge, ``clk``):
 

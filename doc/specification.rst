@@ -25,7 +25,7 @@ Units
      - content
    * - op queues
      - ``vpu_op_queue``
-     - two-entry input buffer and one four-entry queue per thread
+     - one-entry input buffer and one four-entry queue per thread
    * - issue
      - ``vpu_issue``
      - round-robin thread select, decode, scoreboard, bank reservation table, VL and masks

@@ -1,4 +1,4 @@
-// Op input buffer and one four-entry queue per thread.
+// Op input buffer of one entry and one four-entry queue per thread.
 module vpu_op_queue (
   input  logic             clk,
   input  logic             rst_n,
@@ -32,46 +32,35 @@ module vpu_op_queue (
   end
 
   // INPUT BUFFER
-  logic [1:0]  buffer_full;               // thermometer, bit 0 is the head
-  stored_op_t  buffer_op [2];
+  // One entry. op_ready is registered and is raised only when the entry is empty at the next
+  // edge or its op moves to a queue that is not full, so an accepted op always finds the entry
+  // free or leaving.
+  logic        buffer_full;
+  stored_op_t  buffer_op;
   stored_op_t  incoming;
   logic [1:0]  buffer_thread;
   logic        accept;
   logic        move;
   logic [3:0]  queue_blocked;
-  logic [1:0]  buffer_full_next;
+  logic        buffer_full_next;
 
   assign incoming = {op_data[95:77], op_data[63:0]};
-  assign buffer_thread = buffer_op[0][STORED-1:STORED-2];
+  assign buffer_thread = buffer_op[STORED-1:STORED-2];
   assign accept = op_valid && op_ready;
-  assign move = buffer_full[0] && !queue_blocked[buffer_thread];
-
-  always_comb begin
-    buffer_full_next = buffer_full;
-    if (accept && !move) begin
-      buffer_full_next = {buffer_full[0], 1'b1};
-    end
-    if (move && !accept) begin
-      buffer_full_next = {1'b0, buffer_full[1]};
-    end
-  end
+  assign move = buffer_full && !queue_blocked[buffer_thread];
+  assign buffer_full_next = accept || (buffer_full && !move);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      buffer_full <= 2'b00;
+      buffer_full <= 1'b0;
     end else begin
       buffer_full <= buffer_full_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (buffer_full[1] && move) begin
-      buffer_op[0] <= buffer_op[1];
-    end else if (accept && (move || !buffer_full[0])) begin
-      buffer_op[0] <= incoming;
-    end
-    if (accept && buffer_full[0] && !move) begin
-      buffer_op[1] <= incoming;
+    if (accept) begin
+      buffer_op <= incoming;
     end
   end
 
@@ -147,11 +136,11 @@ module vpu_op_queue (
 
       if (i < 3) begin : g_shift
         always_ff @(posedge entry_clk) begin
-          entry <= load_incoming[i] ? buffer_op[0] : queue_op[t][i+1];
+          entry <= load_incoming[i] ? buffer_op : queue_op[t][i+1];
         end
       end else begin : g_last
         always_ff @(posedge entry_clk) begin
-          entry <= buffer_op[0];
+          entry <= buffer_op;
         end
       end
 
@@ -163,25 +152,12 @@ module vpu_op_queue (
   end
 
   // READY
-  // Acceptance stops while the op at the head of the buffer waits for a full queue.
+  // Acceptance stops while the op in the buffer waits for a full queue.
   logic [1:0] head_next_thread;
   logic       ready_next;
 
-  always_comb begin
-    head_next_thread = buffer_thread;
-    if (move || !buffer_full[0]) begin
-      head_next_thread = buffer_full[1] ? buffer_op[1][STORED-1:STORED-2] : op_data[95:94];
-    end
-  end
-
-  always_comb begin
-    ready_next = 1'b0;
-    if (!buffer_full_next[0]) begin
-      ready_next = 1'b1;
-    end else if (!buffer_full_next[1]) begin
-      ready_next = !full_after[head_next_thread];
-    end
-  end
+  assign head_next_thread = (move || !buffer_full) ? op_data[95:94] : buffer_thread;
+  assign ready_next = !buffer_full_next || !full_after[head_next_thread];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -194,7 +170,7 @@ module vpu_op_queue (
   // EMPTY
   logic empty_next;
 
-  assign empty_next = !buffer_full_next[0] && occupied_after == 4'b0000;
+  assign empty_next = !buffer_full_next && occupied_after == 4'b0000;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

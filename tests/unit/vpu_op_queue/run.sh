@@ -11,7 +11,7 @@ expect="BENCH PASS"
 # "mutant" runs the testbench on a copy of the RTL with one known fault, which it must catch.
 if [ "${1:-}" = mutant ]; then
   mkdir -p "$build/mutant"
-  sed 's/ready_next = !full_after\[head_next_thread\];/ready_next = 1'"'"'b1;/' "$rtl" > "$build/mutant/vpu_op_queue.sv"
+  sed 's/|| !full_after\[head_next_thread\];/|| 1'"'"'b1;/' "$rtl" > "$build/mutant/vpu_op_queue.sv"
   cmp -s "$rtl" "$build/mutant/vpu_op_queue.sv" && { echo "mutation did not apply"; exit 1; }
   rtl=$build/mutant/vpu_op_queue.sv
   expect="BENCH FAIL"

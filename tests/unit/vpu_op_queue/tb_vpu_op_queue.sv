@@ -58,7 +58,7 @@ module tb_vpu_op_queue;
   localparam logic [95:0] COMPARED = ~(96'h1FFF << 64);
 
   // REFERENCE MODEL
-  // Ops enter a two-entry buffer in order. The head moves to its thread's queue at an edge
+  // Ops enter the input buffer in order. The head moves to its thread's queue at an edge
   // when that queue holds fewer than four ops, and the queue's head leaves on pop. op_ready
   // for the next cycle is high when the buffer will be empty, or will hold one op whose
   // queue has room.
