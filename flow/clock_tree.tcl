@@ -165,6 +165,93 @@ foreach {name iterms} $macro_groups {
 }
 connect_supplies
 
+# LONG LEAF NETS
+# The tree builder's leaf clusters behind a clock gate can hold flip-flops far from their
+# buffer: in run 06 a leaf net reached 110 um, its farthest pins had 72 ps of slew at TT, and
+# routing added 22 ps of wire delay there that the global route's estimate had not shown, which
+# left hold misses after routing. Flip-flops and clock gates farther than the reach from their
+# driver get a buffer of their own, placed among them, one for each group of such sinks.
+proc clock_leaf_sink {iterm} {
+  if {![$iterm isInputSignal]} {
+    return 0
+  }
+  set inst [$iterm getInst]
+  if {[string match clkload* [$inst getName]]} {
+    return 0
+  }
+  return [regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]
+}
+
+set leaf_master [[ord::get_db] findMaster $clock_leaf_buffer]
+set leaf_nets 0
+set leaf_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver NULL
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL" || ![regexp {^(BUF|ICG)} [[[$driver getInst] getMaster] getName]]} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {![clock_leaf_sink $iterm]} continue
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+    if {$distance > $clock_leaf_reach} {
+      lappend far [list $distance $x $y $iterm]
+    }
+  }
+  if {![llength $far]} continue
+  incr leaf_nets
+
+  # The farthest sink left starts a group, which takes every far sink within the group size.
+  set far [lsort -real -decreasing -index 0 $far]
+  while {[llength $far]} {
+    lassign [lindex $far 0] distance seed_x seed_y
+    set group {}
+    set rest {}
+    foreach entry $far {
+      lassign $entry distance x y iterm
+      if {(abs($x - $seed_x) + abs($y - $seed_y)) / double($dbu) <= $clock_leaf_group} {
+        lappend group $entry
+      } else {
+        lappend rest $entry
+      }
+    }
+    set far $rest
+
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $group {
+      set sum_x [expr {$sum_x + [lindex $entry 1]}]
+      set sum_y [expr {$sum_y + [lindex $entry 2]}]
+    }
+    set leaf_net [odb::dbNet_create $block clkleaf_net_$leaf_count]
+    $leaf_net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $leaf_master clkleaf_$leaf_count]
+    foreach term [$buffer getITerms] {
+      if {[$term isInputSignal]} {
+        $term connect $net
+      } elseif {[$term isOutputSignal]} {
+        $term connect $leaf_net
+      }
+    }
+    foreach entry $group {
+      set iterm [lindex $entry 3]
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    $buffer setLocation [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]
+    $buffer setPlacementStatus PLACED
+    incr leaf_count
+  }
+}
+utl::info FLW 75 "long leaf nets: $leaf_nets nets over $clock_leaf_reach um got $leaf_count buffers"
+connect_supplies
+
 # AXI TREE
 # The AXI tree is much smaller than the core tree, so its insertion is raised by buffers at
 # its root until the two trees' mean flip-flop arrivals at the slow corner agree within one

@@ -259,15 +259,17 @@ proc cell_summary {} {
     utilization_pct [expr {100.0 * $area / $core_area}]]
 }
 
-proc report_stage {name} {
+proc report_stage {name {parasitics placement}} {
   global flow_dir
-  estimate_parasitics -placement
+  estimate_parasitics -$parasitics
   set summary [cell_summary]
   set lines [list \
     [format "cells %d, buffers %d, SLVT %.1f%%, utilization %.2f%%" [dict get $summary cells] \
       [dict get $summary buffers] [dict get $summary slvt_pct] [dict get $summary utilization_pct]] \
     [format "setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
-      [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]]
+      [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]] \
+    [format "slew violations %d, capacitance violations %d (%s parasitics)" [sta::max_slew_violation_count] \
+      [sta::max_capacitance_violation_count] [string map {_ " "} $parasitics]]]
   utl::info FLW 10 "$name: [join $lines {, }]"
 
   lappend lines "worst paths (slack ps, start, end):"

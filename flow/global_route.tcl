@@ -22,24 +22,19 @@ estimate_parasitics -global_routing
 # moves cells, so the touched nets are routed again.
 set_placement_padding -global -left 1 -right 1
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_5_1_design.rpt
 estimate_parasitics -global_routing
 
-set hold_buffers_before [dict get [cell_summary] buffers]
+set buffers_before [dict get [cell_summary] buffers]
 global_route -start_incremental
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_5_1_timing.rpt
 estimate_parasitics -global_routing
-utl::info FLW 70 "buffers added by timing repair at global route: [expr {[dict get [cell_summary] buffers] - $hold_buffers_before}]"
-
-if {[catch {check_placement -verbose} message]} {
-  utl::error FLW 71 "placement is not legal after global routing: $message"
-}
-connect_supplies
+utl::info FLW 70 "buffers added by timing repair at global route: [expr {[dict get [cell_summary] buffers] - $buffers_before}]"
 
 # FINAL ROUTE
 # An incremental route prints no congestion report, so the repaired design is routed again
@@ -49,10 +44,30 @@ if {$overflow > 0} {
   write_db $flow_dir/5_1_grt_failed.odb
   utl::error FLW 74 "global routing of the repaired design leaves $overflow overflow"
 }
+estimate_parasitics -global_routing
+
+# REPAIR ON THE FINAL ROUTE
+# Setup repair can undo slew repair (run 06 left 47 pins over the slew limit at this point),
+# and the full route moves hold slack (run 06: from +5 to -36 ps at FF on 170 endpoints). So
+# slew, capacitance and hold are repaired once more on the final route, with margins for what
+# detailed routing adds: run 06's routed hold misses were on clock pins 25 ps or more from
+# their leaf buffer, which the clock tree stage now gives buffers of their own.
+set buffers_before [dict get [cell_summary] buffers]
+global_route -start_incremental
+repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
+repair_timing -hold -hold_margin $routed_hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_5_1_last.rpt
+estimate_parasitics -global_routing
+utl::info FLW 73 "buffers added by repair on the final route: [expr {[dict get [cell_summary] buffers] - $buffers_before}]"
+
+if {[catch {check_placement -verbose} message]} {
+  utl::error FLW 71 "placement is not legal after global routing: $message"
+}
+connect_supplies
 
 # REPORT
-estimate_parasitics -global_routing
-report_stage 5_1_grt
+report_stage 5_1_grt global_routing
 write_guides $flow_dir/5_1_grt.guide
 check_constraints
 check_macros 8

@@ -27,11 +27,22 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# MACRO GRID
+# MACRO GRIDS
 # The SRAMs bring their supplies on M4, which the M5 straps cross.
-define_pdn_grid -name macros -macro -cells [list $regfile_master $databank_master] \
-  -orient $macro_orients -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y] -voltage_domains CORE
-add_pdn_connect -grid macros -layers {M4 M5}
+set macro_halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+define_pdn_grid -name databanks -macro -cells $databank_master -orient $macro_orients -halo $macro_halo \
+  -voltage_domains CORE
+add_pdn_connect -grid databanks -layers {M4 M5}
+
+# A register-file bank draws about 9 mA (6.4 mW in run 06's power figures) through a footprint
+# 8.36 um wide, which the core grid crosses with one or two M5 straps of 0.12 um; run 06's worst
+# static drop, 2.74% on VDD, lay on bank 1. Over the banks, M5 straps at a fifth of the core
+# pitch give the current more vias to the M4 pins and shorter M5 paths to the M6 straps.
+define_pdn_grid -name regfiles -macro -cells $regfile_master -orient $macro_orients -halo $macro_halo \
+  -voltage_domains CORE
+add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.072 -pitch $regfile_strap_pitch -offset 0.3
+add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
 
 pdngen
 

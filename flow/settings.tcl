@@ -46,6 +46,7 @@ set pin_corner_keepout 2.0              ;# um
 
 # POWER GRID
 set power_pin_layers {M8 M9}
+set regfile_strap_pitch 1.08            ;# um, M5 strap pairs over the register-file banks
 
 # TAPS
 set tap_master TAPCELL_ASAP7_75t_L
@@ -77,7 +78,13 @@ set macro_clock_pins {clk rclk wclk}
 set macro_clock_buffer BUFx8_ASAP7_75t_SL
 set macro_clock_levels 3                ;# tree levels above the leaf buffer
 set axi_delay_buffer BUFx4_ASAP7_75t_SL
+set clock_leaf_reach 25.0               ;# um from a leaf driver beyond which a sink gets its own buffer
+set clock_leaf_group 20.0               ;# um, largest spread of the sinks that one such buffer drives
+set clock_leaf_buffer BUFx4_ASAP7_75t_SL
 set hold_margin 5                       ;# ps at every corner
+set routed_hold_margin 8                ;# ps, on the final global route
+set routed_slew_margin 20               ;# percent of the slew limit kept free at global route
+set routed_cap_margin 10                ;# percent of the capacitance limit kept free at global route
 
 # GLOBAL ROUTING
 # Each layer keeps a share of its tracks free for the detailed router. M2 also carries the
