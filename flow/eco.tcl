@@ -20,6 +20,24 @@ proc slack_line {when} {
 set before_line [slack_line "routed"]
 utl::info FLW 100 $before_line
 
+# A clean routed database goes through unchanged, since every detailed route costs about as
+# much as the first.
+set misses [list \
+  setup [expr {[sta::worst_slack_cmd max] < 0}] \
+  hold [expr {[sta::worst_slack_cmd min] < 0}] \
+  slew [sta::max_slew_violation_count] \
+  capacitance [sta::max_capacitance_violation_count]]
+utl::info FLW 109 "misses on the routed database: $misses"
+if {[dict get $misses setup] == 0 && [dict get $misses hold] == 0 && [dict get $misses slew] == 0 \
+    && [dict get $misses capacitance] == 0} {
+  set report [open $flow_dir/reports/5_3_eco.txt w]
+  puts $report $before_line
+  puts $report "no setup, hold, slew or capacitance misses, so the routed database is kept as it is"
+  close $report
+  save_stage 5_3_eco
+  exit
+}
+
 # Pins and places of every signal net, to find the nets that the repair touches.
 proc net_pins {} {
   set pins {}
@@ -35,12 +53,37 @@ proc net_pins {} {
 }
 
 # REPAIR
+# Cells that the repair leaves alone are locked while placement is legalized, so that only new
+# and resized cells move and the wires of the rest stay valid.
 set pins_before [net_pins]
 set cells_before [dict get [cell_summary] cells]
+set block [ord::get_db_block]
+set masters_before {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  }
+}
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
+set fixed {}
+dict for {name master} $masters_before {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+    lappend fixed $inst
+  }
+}
+foreach inst $fixed {
+  $inst setPlacementStatus LOCKED
+}
 detailed_placement
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
+}
 if {[catch {check_placement -verbose} message]} {
   utl::error FLW 101 "placement is not legal after the ECO: $message"
 }
@@ -51,7 +94,7 @@ connect_supplies
 set touched 0
 dict for {name terms} [net_pins] {
   if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} continue
-  set net [[ord::get_db_block] findNet $name]
+  set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
