@@ -106,6 +106,12 @@ until the beat is taken. The return FIFO holds 8 beats. An op that returns a bea
 issue until a return credit is free, so ``ret_ready`` held low stops such ops at issue and never
 stalls a started pipe.
 
+A beat enters the return FIFO in ``I+7`` for an op granted in ``I``. When the FIFO is empty and
+the port is free, the beat is offered on ``ret_valid`` from ``I+8``. On an idle block with
+``ret_ready`` high, an ``ACCRET`` or ``ACCRETS`` taken at edge ``k`` (the edge that samples
+``op_valid`` and ``op_ready`` high) raises ``ret_valid`` at edge ``k+10``, so ``k+11`` is the
+first edge that samples it high and takes the beat.
+
 Fill (north edge, ``clk``):
 
 .. list-table::

@@ -194,6 +194,7 @@ module vpu_tb;
   int     op_gap_pct;
   longint op_start_cycle;
   longint ops_accepted;
+  longint op_taken_edge;    // clk edge of the latest transfer
 
   always @(negedge clk) begin
     if (op_flush) begin
@@ -216,6 +217,7 @@ module vpu_tb;
     if (op_valid && op_ready) begin
       op_taken = 1'b1;
       ops_accepted++;
+      op_taken_edge = cycle + 1;
     end
   end
 
@@ -2936,6 +2938,39 @@ module vpu_tb;
     check_memory(768, 128, $sformatf("%s beside a waiting VADD", what));
   endtask
 
+  // RETURN LATENCY
+  // Edges are counted from the one that takes the op to the first one that samples ret_valid high.
+  task automatic return_latency(input int thread, input bit [5:0] opcode);
+    longint mark;
+    longint taken_edge;
+    int     waited;
+    string  name;
+    string  what;
+
+    name = "ACCRET";
+    if (opcode == ACCRETS) name = "ACCRETS";
+    what = $sformatf("%s of thread %0d on an idle block", name, thread);
+    wait_idle();
+    mark = ops_accepted;
+    send_op(thread, opcode, 0, 0, 0, 1'b0, 1'b0, 64'd0);
+    while (ops_accepted == mark) @(negedge clk);
+    taken_edge = op_taken_edge;
+
+    waited = 0;
+    while (ret_valid !== 1'b1 && waited < 40) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (ret_valid !== 1'b1) begin
+      check(1'b0, $sformatf("%s: taken at edge %0d, no return offered 40 cycles later", what, taken_edge));
+    end else begin
+      note($sformatf("%s: taken at edge %0d, ret_valid first sampled high at edge %0d", what, taken_edge, cycle + 1));
+      check(cycle + 1 - taken_edge == 11 && ret_thread == 2'(thread),
+            $sformatf("%s: offered on thread %0d %0d edges after it was taken, expected thread %0d after 11 edges",
+                      what, ret_thread, cycle + 1 - taken_edge, thread));
+    end
+  endtask
+
   // RETURN PORT HELD
   task automatic test_ret();
     longint mark;
@@ -2948,7 +2983,16 @@ module vpu_tb;
     for (int t = 0; t < 4; t++) init_registers(t, 512 * t);
     wait_idle();
 
+    // latency on an idle block
+    send_op(0, VMACZ, 0, 1, 2, 1'b0, 1'b0, 64'd0);
+    send_op(3, VMACCZ, 0, 0, 5, 1'b0, 1'b0, 64'd0);
+    return_latency(0, ACCRET);
+    return_latency(0, ACCRETS);
+    return_latency(3, ACCRET);
+    wait_idle();
+
     // thread 3 has no returns and keeps running while the others wait for return credits
+    mark = returns_seen;
     ret_hold = 1'b1;
     for (int k = 0; k < 8; k++) begin
       send_op(3, VADD, 5, k % 4, 4, 1'b0, 1'b0, 64'd0);
@@ -2966,7 +3010,8 @@ module vpu_tb;
     end
     send_interleaved();
     wait_cycles(400);
-    check(returns_seen == 0 && ret_valid === 1'b1, $sformatf("ret_ready low: %0d returns taken, ret_valid %0d", returns_seen, ret_valid));
+    check(returns_seen == mark && ret_valid === 1'b1,
+          $sformatf("ret_ready low: %0d returns taken, ret_valid %0d", returns_seen - mark, ret_valid));
     check_memory(256 * 3 + 128, 64, "thread 3 while returns wait");
     read_reg(REG_STATUS, status);
     check(status[0] == 1'b0, $sformatf("STATUS %08h with returns waiting", status));
@@ -2975,7 +3020,8 @@ module vpu_tb;
     ret_hold = 1'b0;
     ret_ready_pct = 25;
     wait_idle();
-    check(returns_seen == expected_returns, $sformatf("%0d returns, %0d expected", returns_seen, expected_returns));
+    check(returns_seen - mark == expected_returns,
+          $sformatf("%0d returns, %0d expected", returns_seen - mark, expected_returns));
 
     // bursts of returns against a taker that stops for long stretches
     ret_ready_pct = 100;
@@ -3375,6 +3421,7 @@ module vpu_tb;
     op_flush = 1'b0;
     op_start_cycle = 0;
     ops_accepted = 0;
+    op_taken_edge = 0;
     ret_ready = 1'b0;
     returns_seen = 0;
     ret_stalled = 1'b0;
