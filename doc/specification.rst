@@ -203,6 +203,14 @@ With the planned 6,500 um2 of cells after the swap, the core is 19,330 um2, or a
 um. The floorplan stage computes the outline from the synthesized netlist with this formula,
 and the figures of each run are kept in its run record.
 
+RTL freeze. The RTL is frozen from commit ``988dc6a``, in which the op queue's input buffer
+lost a second entry that coverage showed never to fill. The outline is fixed with it: die
+163.688 x 130.950 um, core 161.514 x 128.790 um in 477 rows inside a 1.08 um margin, which the
+formula gives for the frozen netlist at a starting utilization of 52.91% (run 07). The CI
+floorplan check holds the die to these figures and the starting utilization to 53% within half
+a point. A later RTL change needs a reason from a report, a review finding or a failing test,
+and its run record names it.
+
 The floorplan follows the data flow, with the register file in the middle as the hub. From
 north to south the bands are these.
 
@@ -250,16 +258,21 @@ The SRAM clock pins are taken off before the tree is built and then driven from 
 buffers at a higher tree level, about 50 ps ahead of the registers that launch into them. That
 meets the macros' 50 ps hold by skew instead of with thousands of hold buffers, and keeps their
 25 fF pins off the register leaves' slew. The ``s_axi_aclk`` tree is delayed to the core tree's
-mean insertion, so the crossing paths need little hold repair. Clock gates sit at each pipe's
-stage enables, each thread's accumulators and the macro interfaces. Registers on port paths are
-not gated.
+mean insertion, so the crossing paths need little hold repair. A flip-flop or clock gate more
+than 25 um from its leaf buffer gets a buffer of its own among its neighbours, since the tree
+builder's leaf clusters behind a clock gate can spread over 100 um, and such leaf nets broke the
+clock-pin slew limit and moved hold after routing. Clock gates sit at each pipe's stage
+enables, each thread's accumulators and the macro interfaces. Registers on port paths are not
+gated.
 
 Power grid
 ----------
 
 The grid has M1 and M2 rails, straps on M5, M6 and M7, and a mesh on M8 and M9 whose straps are
-the block's power pins. Signals use M1 to M7 only. The static drop must stay within 2.5% per
-rail, with 2 mW per register-file macro and 3 mW per data bank added to the simulated power.
+the block's power pins. Over each register-file bank, which draws about 9 mA in an 8.36 um wide
+footprint, the M5 straps stand at 1.08 um instead of 5.4 um. Signals use M1 to M7 only. The
+static drop must stay within 2.5% per rail, with 2 mW per register-file macro and 3 mW per data
+bank added to the simulated power.
 
 Scan
 ----
