@@ -72,3 +72,12 @@ Hold, overflow and DRC are not measured before global routing and the clock tree
      - 0
      - 7,947
      - ``06-first-full-pass.rst``
+   * - 07
+     - GDS and a whole signoff run, RTL freeze
+     - -7.0 (1 endpoint)
+     - -7.0
+     - -2.1 at FF, 2 endpoints
+     - 0
+     - 0
+     - 8,079
+     - ``07-release.rst``

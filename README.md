@@ -8,37 +8,38 @@ load-store unit on an 8 KB data memory that the fabric fills and drains. The reg
 holds eight vectors per thread in four 64x64 two-port macros, and the data memory is four
 256x64 macros. An AXI4-Lite port at 400 MHz holds the control and performance registers.
 
-![Routed block, cells coloured by unit](runs/06-first-full-pass.png)
+![Routed block, registers coloured by unit](runs/07-release.png)
 
-The block is **not signed off**. It has been taken through every stage to GDS once, and a
-whole `signoff` run has a figure for every check. Hold at FF, data and clock slew and the
-static drop are still short of their limits (see below and `signoff/pending`). The RTL is not
-frozen yet.
+The block is **not signed off**. The RTL is frozen from commit `988dc6a` with the outline of
+163.688 x 130.950 um (core 161.514 x 128.790 um), and run 07 took it from a clean checkout
+through every stage, the routed-database ECO included, to GDS, the hand-off views and a whole
+`signoff` run. What is still short of its limits is listed below and in `signoff/pending`.
 
 ## Targets and results
 
-Figures are from run 06 (`runs/06-first-full-pass.rst`), on the RTL of commit `865c747` and the
-flow of commit `611afac`, timed by `signoff` with extracted parasitics. The SRAM macros have
-typical-only views, so paths through them, power and IR drop are estimates.
+Figures are from run 07 (`runs/07-release.rst`), the `make signoff` run on the frozen RTL
+with the flow of commit `c1c0e1b`, timed by `signoff` with extracted parasitics. The SRAM
+macros have typical-only views, so paths through them, power and IR drop are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns | setup WNS +59.5 ps, TNS 0 | 06 |
-| hold at FF | 0 ps | **-24.1 ps on 38 endpoints** (TT -10.3 ps on 1) | 06 |
-| AXI clock, synchronous to the core clock | 2.5 ns | met in the same run | 06 |
-| scan shift | 100 MHz | setup +7.46 ns; hold as in `func` | 06 |
-| insertion delay, skew at SS | 350 ps, 80 ps | `clk` 226.0 ps and 47.9 ps, `s_axi_aclk` 217.9 ps and 0.5 ps | 06 |
-| outline, width to height | 1.25:1 | 1.2500, die 163.688 x 130.950 um | 06 |
-| starting utilization | 53% | 53.04% | 06 |
-| signal layers | M1 to M7 | routed on M2 to M7, 0 DRC, LVS and routing checks pass | 06 |
-| static IR drop per rail | 2.5% | **VDD 2.74%** at a register-file bank (estimate) | 06 |
-| SLVT share of cells | 28% | 14.95% | 06 |
-| clock-pin slew at TT | 60 ps | **72.4 ps on 11 of 9,388 pins** | 06 |
-| data slew | 320 ps (Liberty) | **416 ps, 52 pins over at SS** | 06 |
-| accumulate loop at SS, one cycle | 0 ps | +520.6 ps, 17 cells deep, registers keep their names | 06 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns | **setup WNS -7.0 ps on 1 endpoint**, TNS -7.0 ps | 07 |
+| hold at FF | 0 ps | **-2.1 ps on 2 endpoints**; TT +10.4 ps | 07 |
+| AXI clock, synchronous to the core clock | 2.5 ns | met in the same run | 07 |
+| scan shift | 100 MHz | setup +7.42 ns; hold as in `func` | 07 |
+| insertion delay, skew at SS | 350 ps, 80 ps | `clk` 245.1 ps and 65.8 ps, `s_axi_aclk` 196.5 ps and 0.0 ps | 07 |
+| port-register skew of `clk` at SS | 62.5 ps | 62.3 ps | 07 |
+| outline, width to height | 1.25:1 | 1.2500, die 163.688 x 130.950 um, frozen | 07 |
+| starting utilization | 53% | 52.91% | 07 |
+| signal layers | M1 to M7 | routed on M2 to M7, 0 DRC, LVS and routing checks pass | 07 |
+| static IR drop per rail | 2.5% | VDD 1.52%, VSS 1.49% (estimate) | 07 |
+| SLVT share of cells | 28% | 14.05% | 07 |
+| clock-pin slew at TT | 60 ps | 43.0 ps | 07 |
+| data slew | 320 ps (Liberty) | 309 ps at FF | 07 |
+| accumulate loop at SS, one cycle | 0 ps | +513.8 ps, 17 cells deep, registers keep their names | 07 |
 | MAC busy share, sustained four-thread workload | 85% | 100.0% | bench `+test=workload` |
 | load to chain, no bank conflict | 8 cycles | 6 cycles | bench `+test=chain` |
-| planned size | 51,000 cells | 47,278 after synthesis, 53,493 after routing | 06 |
+| planned size | 51,000 cells | 47,224 after synthesis, 55,700 after global routing | 07 |
 
 ## Status
 
@@ -46,26 +47,34 @@ Closed:
 
 - specification, interface and microarchitecture notes, design review table (R1 to R18);
 - Python reference model with limit tests, and generated bench cases;
-- RTL of every unit with unit benches, and the top-level testbench, whose twelve runs pass,
-  with mutants (30 of 30 and 19 of 20 caught) and coverage (99.7% of lines, 99.3% of branches);
+- RTL of every unit with unit benches, frozen from commit `988dc6a`, and the top-level
+  testbench, whose twelve runs pass, with mutants (30 of 30, and 18 of 20 in control logic)
+  and coverage (100% of lines and branches), both in CI;
 - constraints for `func` and `shift`, including the 30 ps clock-pin skew between `clk` and
   `s_axi_aclk` that the modem must hold;
-- the flow from synthesis to GDS: scan, clock tree with SRAM clocks on their own buffers,
-  global and detailed routing, fill, GDS, and the hand-off view targets;
-- in `signoff`, 22 checks pass on run 06, among them gate-level simulation, equivalence, RTL
-  match, crossings, routing, DRC, LVS, power and coverage; `runs/signoff.csv` holds its
-  recorded figures.
+- the flow from synthesis to GDS and the hand-off views, run by `make signoff` from a clean
+  checkout in run 07, where 23 `signoff` checks pass, among them electrical, clocks and IR drop,
+  which failed in run 06; `runs/signoff.csv` holds its recorded figures;
+- every project check passes on run 07's final database.
 
 Open (see `signoff/pending`):
 
-- hold at FF and data slew after routing, which the global route's estimate did not foresee;
-  the routed-database ECO stage (`flow/eco.tcl`) diverged in detailed routing and is not in
-  the chain yet;
-- clock-pin slew at TT on 11 pins, and the static drop over the register-file row;
+- setup at SS on one path from `u_csr.run` across the die to an op-queue clock-gate enable,
+  which the final global route lengthened after setup repair, and hold at FF on two endpoints
+  of the port `drain_req_addr[0]`;
+- the routed-database ECO stage (`flow/eco.tcl`, `make eco`) repairs those three, but its
+  detailed route ended with 892 spacing violations between clock-gate root nets and the rails,
+  so it is not in the chain;
+- port-register skew of `clk` passes by 0.2 ps only;
 - port registers at the channel mouths are kept there only by soft blockages, not placed by
   script;
-- the second entry of the op queue's input buffer never fills (coverage shows it), so it is
-  dead logic to be removed before RTL freeze, which then fixes the 163.688 x 130.950 um outline.
+- two control-logic mutants survive, a register-file write enable and a read enable stuck at
+  1; both leave every port output unchanged (see the run 07 record);
+- the congestion map at global route is an estimate from the guides;
+- CI takes about 26 minutes, against an aim of 20, mostly in mutants and coverage.
+
+The outline is frozen at die 163.688 x 130.950 um and core 161.514 x 128.790 um, and joins
+the specification's limits at RTL freeze.
 
 ## Test command
 
@@ -84,6 +93,7 @@ Other targets:
 | target | builds |
 |---|---|
 | `make place`, `cts`, `grt`, `route`, `final` | the stage databases in `build/flow` |
+| `make eco` | the routed-database ECO stage, outside the chain (see Status) |
 | `make gds` | the GDS, streamed by KLayout with the platform's layer map |
 | `make handoff` | GDS, LEF, Liberty at SS and FF (one corner a session), netlist, SPEF and SDC |
 | `make signoff` | every stage from a clean checkout, the hand-off views, `signoff run` and the checks below; `RECORD=1` renews `runs/signoff.csv` |
