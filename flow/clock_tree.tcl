@@ -53,6 +53,21 @@ insert_buffer -net [$clock_net getName] -buffer_cell $clock_input_buffer -buffer
 # buffer nearest to its clock pins, so that it is clocked about two buffer delays ahead of the
 # flip-flops around it. That gives the macro's read path the time its clock-to-output takes and eases
 # its 50 ps hold at the inputs.
+proc clock_buffer {master name input_net output_name} {
+  set block [ord::get_db_block]
+  set output_net [odb::dbNet_create $block $output_name]
+  $output_net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $master $name]
+  foreach term [$buffer getITerms] {
+    if {[$term isInputSignal]} {
+      $term connect $input_net
+    } elseif {[$term isOutputSignal]} {
+      $term connect $output_net
+    }
+  }
+  return [list $buffer $output_net]
+}
+
 proc leaf_buffers {clock_net} {
   set leaves {}
   set queue [list $clock_net]
@@ -138,16 +153,7 @@ foreach {name iterms} $macro_groups {
   }
 
   set base [string map {/ _ . _} $name]
-  set net [odb::dbNet_create $block clknet_${base}]
-  $net setSigType CLOCK
-  set buffer [odb::dbInst_create $block $macro_buffer_master clkbuf_${base}]
-  foreach term [$buffer getITerms] {
-    if {[$term isInputSignal]} {
-      $term connect $source
-    } elseif {[$term isOutputSignal]} {
-      $term connect $net
-    }
-  }
+  lassign [clock_buffer $macro_buffer_master clkbuf_${base} $source clknet_${base}] buffer net
   foreach pin $iterms {
     $pin connect $net
   }
@@ -229,16 +235,7 @@ foreach net [$block getNets] {
       set sum_x [expr {$sum_x + [lindex $entry 1]}]
       set sum_y [expr {$sum_y + [lindex $entry 2]}]
     }
-    set leaf_net [odb::dbNet_create $block clkleaf_net_$leaf_count]
-    $leaf_net setSigType CLOCK
-    set buffer [odb::dbInst_create $block $leaf_master clkleaf_$leaf_count]
-    foreach term [$buffer getITerms] {
-      if {[$term isInputSignal]} {
-        $term connect $net
-      } elseif {[$term isOutputSignal]} {
-        $term connect $leaf_net
-      }
-    }
+    lassign [clock_buffer $leaf_master clkleaf_$leaf_count $net clkleaf_net_$leaf_count] buffer leaf_net
     foreach entry $group {
       set iterm [lindex $entry 3]
       $iterm disconnect
