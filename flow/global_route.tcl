@@ -48,10 +48,11 @@ estimate_parasitics -global_routing
 
 # REPAIR ON THE FINAL ROUTE
 # Setup repair can undo slew repair (run 06 left 47 pins over the slew limit at this point),
-# and the full route moves hold slack (run 06: from +5 to -36 ps at FF on 170 endpoints). So
-# slew, capacitance and hold are repaired once more on the final route, with margins for what
-# detailed routing adds: run 06's routed hold misses were on clock pins 25 ps or more from
-# their leaf buffer, which the clock tree stage now gives buffers of their own.
+# and the full route moves slack (run 06: hold from +5 to -36 ps at FF on 170 endpoints; run
+# 07: setup to -38 ps on the long net from u_csr.run). So slew, capacitance, setup and hold are
+# repaired once more on the final route, with margins for what detailed routing adds: run 06's
+# routed hold misses were on clock pins 25 ps or more from their leaf buffer, which the clock
+# tree stage now gives buffers of their own.
 # The functional SDC holds scan_en at 0, and repair_design skips a constant net, so the case
 # analysis is lifted while the scan-enable tree is repaired (a trial of this stage left 20 SE
 # pins at up to 333 ps on run 06's placement).
@@ -60,6 +61,7 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
 set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $routed_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_5_1_last.rpt
