@@ -193,7 +193,9 @@ Not run or not checked
 ----------------------
 
 - The ECO stage's database was not used, and its failure is not understood.
-- Setup is not repaired after the final global route, so that route's changes to the long
-  control nets are left to detailed routing.
+- In this run setup was not repaired after the final global route. Commit ``c86138a`` adds
+  that repair. Rerun on this run's clock-tree database, the global route stage then ends at
+  setup WNS +4.9 ps, TNS 0 and hold WNS -5.4 ps with 55,705 cells. That result has not been
+  routed.
 - The congestion map is an estimate from the guides.
 - The figures rest on the typical-only SRAM views.

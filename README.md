@@ -61,7 +61,9 @@ Open (see `signoff/pending`):
 
 - setup at SS on one path from `u_csr.run` across the die to an op-queue clock-gate enable,
   which the final global route lengthened after setup repair, and hold at FF on two endpoints
-  of the port `drain_req_addr[0]`;
+  of the port `drain_req_addr[0]`; the global route stage now repairs setup on its final route
+  too (+4.9 ps at global route on run 07's tree database, commit `c86138a`), but no run has
+  routed it yet;
 - the routed-database ECO stage (`flow/eco.tcl`, `make eco`) repairs those three, but its
   detailed route ended with 892 spacing violations between clock-gate root nets and the rails,
   so it is not in the chain;
