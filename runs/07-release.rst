@@ -83,6 +83,13 @@ Sign-off
 of their items passed; the rows are removed. ``lock`` was not applicable because the clean
 clone had no locked copy beside it. ``record`` wrote ``runs/signoff.csv``.
 
+A second whole run on the same databases, with the pending list down to ``slack`` and the
+locked copy beside the clone, gave::
+
+    SIGNOFF OPEN vpu (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``lock`` passed there, and ``record`` found every figure within 2% of ``runs/signoff.csv``.
+
 .. list-table::
    :header-rows: 1
 

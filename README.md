@@ -53,8 +53,9 @@ Closed:
 - constraints for `func` and `shift`, including the 30 ps clock-pin skew between `clk` and
   `s_axi_aclk` that the modem must hold;
 - the flow from synthesis to GDS and the hand-off views, run by `make signoff` from a clean
-  checkout in run 07, where 23 `signoff` checks pass, among them electrical, clocks and IR drop,
-  which failed in run 06; `runs/signoff.csv` holds its recorded figures;
+  checkout in run 07; a second whole `signoff` run on its databases gave SIGNOFF OPEN with 28
+  checks passing, among them electrical, clocks and IR drop, which failed in run 06, and only
+  `slack` open; `runs/signoff.csv` holds the recorded figures;
 - every project check passes on run 07's final database.
 
 Open (see `signoff/pending`):
