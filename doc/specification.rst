@@ -273,9 +273,12 @@ on the way to a quarter of the flip-flops, and the tree, read with the SPEF, had
 insertion and 153.0 ps of skew at SS. The flow therefore takes those delay buffers out and
 balances by the timer's own arrivals: the tree buffers that drive only buffers and clock gates
 become BUFx16f, the wire from the clock input buffer to the roots gets a repeater halfway, and
-then, from the roots down and one tree level at a time, each buffer or clock gate whose latest
-flip-flop arrives a step or more before the latest of all gets BUFx4 balance buffers in front
-of it, with the arrivals estimated again after each round.
+the tree is routed globally. A buffer or clock gate that arrives more than 25 ps after the
+earliest tree load of its net, which happens where the route detours round a macro, gets a
+BUFx16f repeater halfway from the net's driver to it, outside the macros. Then, from the roots
+down and one tree level at a time, each buffer or clock gate whose latest flip-flop arrives a
+step or more before the latest of all gets BUFx4 balance buffers in front of it; each round's
+buffers are routed globally before the arrivals are read again.
 
 The insertion limit is 350 ps and the skew limit 80 ps, both at SS with the late derate, so
 that the block matches its sibling clusters. Skew is measured over the flip-flops' clock pins,
@@ -287,7 +290,12 @@ Run 10 balanced every flip-flop to 282.5 to 324.1 ps at the tree stage, and rout
 are 458 in the LSU behind one ten-load branch of the tree, 47 to 51 ps later than estimated;
 on run 10 the placement estimate followed the routed arrivals with a correlation of only
 0.371, while the global router's parasitics followed them at 0.977 (3.3 ps standard
-deviation). The balance is therefore to move to global-route parasitics.
+deviation), and run 10's routed arrivals were 23.5 ps earlier than its global-route ones. The
+cause of the late branch was a detour: the global route reached three of the star's ten loads
+by a 45 um path south of a register file, partly on M3, with 170 ps of slew. The balance has
+therefore moved to global-route parasitics, with the detour repair above. On run 10's
+placement that put ``clk`` at 292.9 to 357.6 ps at the end of the global-route stage, against
+run 10's 297.7 to 398.7 ps (global-route parasitics both, so estimates).
 
 The SRAM clock pins are taken off before the tree is built and then driven from their own
 buffers at a higher tree level, about 50 ps ahead of the registers that launch into them. That

@@ -329,14 +329,144 @@ connect_supplies
 
 set ::clock_tree_built 1
 read_constraints
-estimate_parasitics -placement
+
+# GLOBAL-ROUTE PARASITICS
+# Run 10's tree was balanced on the placement estimate, whose arrivals correlated 0.371 with
+# the routed ones; the global router's correlated 0.977 (standard deviation 3.3 ps), as it sees
+# the detours that the routes take. The tree is routed globally here, and each edit below is
+# routed again incrementally before arrivals are read.
+dict for {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 100 -allow_congestion
+estimate_parasitics -global_routing
+
+proc routed_edit {script} {
+  global_route -start_incremental
+  uplevel 1 $script
+  connect_supplies
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
+# DETOURED LOADS
+# A tree net whose loads lie on both sides of a macro can be routed around it. In run 10 the
+# net of clkbuf_2_3__f_clk reached three of its ten loads by a 45 um detour south of a register
+# file, partly on M3: they had 170 ps of slew and arrived 46 ps after the rest, and the 458
+# flip-flops behind them set the insertion delay. Loads that arrive later than their net's
+# earliest load by more than the detour limit get a repeater of their own, placed halfway
+# from the driver to them and outside the macros, which splits the wire.
+proc tree_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} continue
+    lappend nets $net
+  }
+  return $nets
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Late tree loads (buffers and clock gates) of a net, as {iterm arrival} pairs, and the
+# earliest arrival of its tree loads
+proc late_loads {net limit} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [string match clkload* [[$iterm getInst] getName]]} continue
+    if {![regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} continue
+    lappend loads [list $iterm [get_property [get_pins [pin_name $iterm]] arrival_max_rise]]
+  }
+  if {[llength $loads] < 2} {
+    return {}
+  }
+  set earliest [tcl::mathfunc::min {*}[lmap entry $loads {lindex $entry 1}]]
+  set late {}
+  foreach entry $loads {
+    if {[lindex $entry 1] - $earliest > $limit} {
+      lappend late $entry
+    }
+  }
+  return [list $earliest $late]
+}
+
+# The point pushed out of any macro and its halo, to the nearest free side
+proc outside_macros {x y} {
+  global macro_halo_x macro_halo_y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach inst [macro_instances] {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - round(($macro_halo_x + 1.0) * $dbu)}]
+    set x1 [expr {[$box xMax] + round(($macro_halo_x + 1.0) * $dbu)}]
+    set y0 [expr {[$box yMin] - round(($macro_halo_y + 1.0) * $dbu)}]
+    set y1 [expr {[$box yMax] + round(($macro_halo_y + 1.0) * $dbu)}]
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+    set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+      [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+    lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+  }
+  return [list $x $y]
+}
+
+set detour_master [[ord::get_db] findMaster $clock_detour_buffer]
+set detour_count 0
+for {set pass 1} {$pass <= $clock_detour_passes} {incr pass} {
+  set repairs {}
+  foreach net [tree_nets] {
+    lassign [late_loads $net $clock_detour_limit] earliest late
+    if {[llength $late]} {
+      lappend repairs [list $net $earliest $late]
+    }
+  }
+  if {![llength $repairs]} break
+  set moved {}
+  routed_edit {
+    foreach repair $repairs {
+      lassign $repair net earliest late
+      set driver [net_driver $net]
+      lassign [$driver getLocation] driver_x driver_y
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach entry $late {
+        lassign [[lindex $entry 0] getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set x [expr {round(($driver_x + $sum_x / [llength $late]) / 2.0)}]
+      set y [expr {round(($driver_y + $sum_y / [llength $late]) / 2.0)}]
+      lassign [outside_macros $x $y] x y
+      lassign [clock_buffer $detour_master clkdetour_$detour_count $net clkdetour_net_$detour_count] buffer output
+      foreach entry $late {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set worst [tcl::mathfunc::max {*}[lmap entry $late {lindex $entry 1}]]
+      lappend moved [list [$net getName] [$buffer getName] [lmap entry $late {lindex $entry 0}] \
+        [expr {$worst - $earliest}] $x $y]
+      incr detour_count
+    }
+  }
+  foreach entry $moved {
+    lassign $entry net_name buffer_name iterms before x y
+    set after [tcl::mathfunc::max {*}[lmap iterm $iterms {get_property [get_pins [pin_name $iterm]] arrival_max_rise}]]
+    utl::info FLW 133 [format "detour pass %d: %s, %d late loads %.1f ps after its earliest, now on %s at (%.1f, %.1f) um, arriving at %.1f ps" \
+      $pass $net_name [llength $iterms] $before $buffer_name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $after]
+  }
+}
+utl::info FLW 134 "detoured loads: $detour_count repeaters"
 
 # LATENCY BALANCE
 # With the delay buffers out, every flip-flop arrives as early as its path allows, and the
 # latest of them sets the target. From the root down, one tree level at a time, each buffer or
 # clock gate whose latest flip-flop is earlier than the target by one balance step or more gets
-# that many balance buffers in front of it. Arrivals are taken again before the next level, so
-# a step that came out shorter than assumed is made up further down.
+# that many balance buffers in front of it. Each round's buffers are routed globally before the
+# arrivals are taken again, so a step that came out shorter than assumed is made up further down.
 proc tree_children {net} {
   set children {}
   foreach iterm [$net getITerms] {
@@ -420,7 +550,7 @@ while {[llength $level]} {
   set before {}
   while {[llength $pending]} {
     # Every arrival of the round is read before the first edit, which takes the parasitics
-    # off the nets that it touches until they are estimated again.
+    # off the nets that it touches until they are routed and estimated again.
     set chosen {}
     foreach entry $pending {
       lassign $entry inst iterm step
@@ -430,6 +560,7 @@ while {[llength $level]} {
       lappend chosen [list $inst $iterm]
     }
     set added {}
+    global_route -start_incremental
     foreach entry $chosen {
       lassign $entry inst iterm
       lassign [$inst getLocation] x y
@@ -443,9 +574,10 @@ while {[llength $level]} {
       incr balance_count
     }
     set pending {}
-    if {![llength $added]} break
     connect_supplies
-    estimate_parasitics -placement
+    global_route -end_incremental
+    if {![llength $added]} break
+    estimate_parasitics -global_routing
     incr rounds
     # The step is what the node's latest flip-flop moved, the buffer's own delay and the
     # slower edge that it hands to the node together.
@@ -469,6 +601,7 @@ dict for {name chain} $chains {
     lappend trimmed [list $iterm $buffer]
   }
 }
+global_route -start_incremental
 foreach entry $trimmed {
   lassign $entry iterm buffer
   set net [$iterm getNet]
@@ -479,9 +612,8 @@ foreach entry $trimmed {
   odb::dbNet_destroy $net
   incr balance_count -1
 }
-if {[llength $trimmed]} {
-  estimate_parasitics -placement
-}
+global_route -end_incremental
+estimate_parasitics -global_routing
 utl::info FLW 80 "[llength $trimmed] balance buffers taken out again where a node passed the target"
 
 lassign [arrival_range $clock_pins] earliest latest
@@ -506,15 +638,25 @@ proc mean_flop_arrival {port} {
 }
 
 set axi_port_box [[$block findBTerm s_axi_aclk] getBBox]
+set axi_master [[ord::get_db] findMaster $axi_delay_buffer]
 for {set added 0} {$added < 12} {incr added} {
   set core_mean [mean_flop_arrival clk]
   set axi_mean [mean_flop_arrival s_axi_aclk]
   utl::info FLW 67 [format "mean flip-flop arrival at the slow corner: clk %.1f ps, s_axi_aclk %.1f ps" $core_mean $axi_mean]
   if {$core_mean - $axi_mean < 15.0} break
-  set location [list [expr {[$axi_port_box xMin] / double($dbu) + 2.0 * $added}] [expr {[$axi_port_box yMax] / double($dbu) + 1.0}]]
-  insert_buffer -net [[port_net s_axi_aclk] getName] -buffer_cell $axi_delay_buffer -buffer_name axi_clock_delay_$added \
-    -net_name axi_clock_delay_net_$added -location $location
-  estimate_parasitics -placement
+  # The new buffer takes over every load of the port's net. insert_buffer is not used here: in
+  # the router's incremental mode it leaves the parasitics inconsistent (EST-0104).
+  routed_edit {
+    set port_clock_net [port_net s_axi_aclk]
+    set loads [lmap iterm [$port_clock_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    lassign [clock_buffer $axi_master axi_clock_delay_$added $port_clock_net axi_clock_delay_net_$added] buffer net
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation [expr {[$axi_port_box xMin] + round(2.0 * $added * $dbu)}] [expr {[$axi_port_box yMax] + $dbu}]
+    $buffer setPlacementStatus PLACED
+  }
 }
 connect_supplies
 write_db $flow_dir/4_0_tree.odb

@@ -4,7 +4,7 @@ source [file dirname [info script]]/common.tcl
 # the fast one, one corner a session as signoff times them (PORTS_DB, PORTS_SPEF, PORTS_CORNER).
 foreach name {PORTS_DB PORTS_SPEF} {
   if {![info exists ::env($name)] || ![file isfile $::env($name)]} {
-    utl::error FLW 130 "$name names no file"
+    utl::error FLW 135 "$name names no file"
   }
 }
 set corner $::env(PORTS_CORNER)
@@ -36,7 +36,7 @@ foreach {group patterns} $groups {
     }
   }
   if {$worst eq ""} {
-    utl::error FLW 131 "no $kind path through the $group ports"
+    utl::error FLW 136 "no $kind path through the $group ports"
   }
   puts [format "FIGURE port_margin %s %s %s %.1f ps, %s" $group $corner [expr {$kind eq "max" ? "setup" : "hold"}] $worst $where]
 }

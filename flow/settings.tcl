@@ -91,6 +91,9 @@ set clock_leaf_group 20.0               ;# um, largest spread of the sinks that 
 set clock_balance_buffer BUFx4_ASAP7_75t_SL
 set clock_balance_step 24.0             ;# ps assumed for a first balance buffer at the slow corner; later ones are measured
 set clock_balance_trim 3.0             ;# ps past the target at which a node loses its last balance buffer
+set clock_detour_buffer BUFx16f_ASAP7_75t_SL
+set clock_detour_limit 25.0             ;# ps after the earliest tree load of its net at which a tree load gets a repeater
+set clock_detour_passes 2               ;# rounds of detour repair
 set hold_margin 5                       ;# ps at every corner
 set routed_hold_margin 12               ;# ps, on the final global route
 set routed_slew_margin 20               ;# percent of the slew limit kept free at global route
