@@ -117,3 +117,21 @@ Hold, overflow and DRC are not measured before global routing and the clock tree
      - 0
      - 7,767
      - ``10-release.rst``
+   * - 11a
+     - global route on run 10's placement; tree balanced on global-route parasitics, detour repair
+     - +47.6 (flow's view)
+     - 0
+     - +11.6 (flow's view)
+     - 0
+     - not run
+     - not measured
+     - ``11-clock-tree-trials.rst``
+   * - 11b
+     - tree stage with the upper clock nets on M6 and M7, stopped in its global route
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not measured
+     - ``11-clock-tree-trials.rst``
