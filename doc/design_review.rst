@@ -81,16 +81,18 @@ their plusargs in ``design.json``. Flow runs have a record in ``runs/``.
        unbalanced at 84 ps of skew.
      - serious
      - The tree builder builds the whole tree from the pin with the M5 clock-wire setting.
-     - clock tree trials (run 05) and the first full pass (run 06, 47.9 ps routed at SS),
-       ``checks/clock_tree.tcl``
+     - clock tree trials (run 05) and the first full pass (run 06, 47.9 ps routed at SS, read
+       before the check read the SPEF back); run 12, with the SPEF read back: 61.4 ps of skew at
+       SS, ``checks/clock_tree.tcl``
    * - R10
      - A stock tree of 300 ps at 52,000 cells, a 40 ps trunk and the 5% late derate give about
        357 ps, over the 350 ps limit.
      - serious
      - A budget of 50 ps to the root and 270 ps for the tree with its gate, with SLVT clock
        cells if needed.
-     - clock tree trials (run 05) and the first full pass (run 06, 226.0 ps routed at SS),
-       ``checks/clock_tree.tcl``
+     - clock tree trials (run 05) and the first full pass (run 06, 226.0 ps routed at SS, read
+       before the check read the SPEF back); runs 09 and 10 missed with the SPEF read back (418.5
+       and 373.8 ps), run 12 meets it at 333.6 ps, ``checks/clock_tree.tcl``
    * - R11
      - About 6,000 flip-flops swap to SDFHx1 after the floorplan, and taps add about 100 um2,
        which gives 56% where 53% was meant.
@@ -106,7 +108,8 @@ their plusargs in ``design.json``. Flow runs have a record in ``runs/``.
        from their cells and pins, at least 12 um between register-file banks, and only the
        part behind the mouths is soft-blocked.
      - global route in runs 05 and 06, with the congestion map and the hold-buffer count
-       (4,306 at the tree and 491 at global route in run 06)
+       (4,306 at the tree and 491 at global route in run 06); one SRAM-input hold buffer on
+       run 12's routed database
    * - R13
      - 42 um of data banks, 28 um of register file and a south-half MAC add to 130 um against
        a core 121 um high.

@@ -185,9 +185,8 @@ registered, so no arc of the timing model passes through a macro.
 Figures
 -------
 
-Run 10 passed ``signoff`` but misses the specification's ``clk`` insertion and skew limits at
-SS, listed first below. A modem that balances against this block should take the insertion
-figures as they are, not the limits.
+Run 12, the signed-off run, passed ``signoff`` and every project check. The insertion figures
+below are those a modem should balance against.
 
 .. list-table::
    :header-rows: 1
@@ -197,68 +196,68 @@ figures as they are, not the limits.
      - limit
      - run
    * - ``clk`` insertion and skew at SS (project check, SPEF read back)
-     - 373.8 ps and 93.2 ps
+     - 333.6 ps and 61.4 ps
      - 350 ps and 80 ps
-     - run 10
+     - run 12
    * - ``clk`` insertion and skew at FF (project check, SPEF read back)
-     - 267.1 ps and 74.7 ps
+     - 231.1 ps and 46.9 ps
      - reported only
-     - run 10
+     - run 12
    * - ``s_axi_aclk`` insertion and skew at SS and FF (project check, SPEF read back)
-     - 287.2 and 1.8 ps at SS, 192.7 and 1.7 ps at FF
+     - 284.4 and 1.9 ps at SS, 188.4 and 1.9 ps at FF
      - 350 ps and 80 ps at SS
-     - run 10
+     - run 12
    * - mean ``clk`` arrival at the registers, SS, TT and FF (signoff)
-     - 284.9, 226.3 and 195.6 ps
+     - 284.8, 226.6 and 196.3 ps
      - reported only
-     - run 10
+     - run 12
    * - mean ``s_axi_aclk`` arrival at the registers, SS, TT and FF (signoff)
-     - 269.5, 212.0 and 180.8 ps
+     - 266.8, 208.4 and 176.6 ps
      - reported only
-     - run 10
+     - run 12
    * - largest offset of a ``clk`` port register from the mean arrival, SS
-     - 29.6 ps
+     - 16.1 ps
      - 62.5 ps
-     - run 10
+     - run 12
    * - worst setup at SS through the west, north and AXI ports
-     - +129.2, +98.8 and +1,128.1 ps
+     - +125.1, +130.3 and +1,127.7 ps
      - 0 ps
-     - run 10
+     - run 12
    * - worst hold at FF through the west, north and AXI ports
-     - +20.0, +19.1 and +13.0 ps
+     - +24.7, +19.9 and +12.0 ps
      - 0 ps
-     - run 10
+     - run 12
    * - setup at SS, ``func``
-     - +41.2 ps
+     - +69.0 ps
      - 0 ps
-     - run 10
+     - run 12
    * - hold at FF, ``func`` and ``shift``
-     - +3.1 ps
+     - +4.9 ps
      - 0 ps
-     - run 10
+     - run 12
    * - scan flip-flops in 8 chains
      - 9,305
      -
-     - run 10
+     - run 12
    * - chain lengths
      - 1,318 on chains 0 to 5, 1,316 on chain 6, 81 on chain 7
      -
-     - run 10
+     - run 12
    * - power at TT and 800 MHz, sustained workload (estimate)
-     - 58.75 mW
+     - 58.71 mW
      -
-     - run 10
+     - run 12
    * - static drop on ``VDD`` and ``VSS`` (estimate)
      - 1.52% and 1.49%, at register-file bank 1
      - 2.5%
-     - run 10
+     - run 12
 
 Hand-off views
 --------------
 
 The block is handed off as the views below, written from the final database. The GDS holds the
 SRAM macros as empty cells, because the kit has no layout for them. The last column gives the tool
-that reads each view back, and what it found in run 10 (the same as in run 09).
+that reads each view back, and what it found in run 12 (the same as in runs 09 and 10).
 
 .. list-table::
    :header-rows: 1

@@ -115,12 +115,12 @@ accumulate-loop check finds them by name in the synthesized netlist and in the d
 them in both, and times the worst path from any of them to the D pin of each at SS, with
 extracted parasitics on a routed database. It fails if a path is under an exception or
 required later than one period. The SPEF is written and read back before timing, since
-extraction alone leaves the timer with ideal wires. In run 10 all 640 stand in the RTL, the
-synthesized netlist and the final database, every one has a single-cycle path from the
-accumulators, and the worst has +393.8 ps of slack through 17 cells
+extraction alone leaves the timer with ideal wires. In run 12, the signed-off run, all 640
+stand in the RTL, the synthesized netlist and the final database, every one has a single-cycle
+path from the accumulators, and the worst has +394.7 ps of slack through 17 cells
 (``u_mac.g_thread[0].acc_even_im[13]`` to ``u_mac.g_thread[3].acc_odd_im[39]``), well above the
-block's worst path of +41.2 ps. The record of run 09 gave +533.7 ps, read with ideal wires;
-read properly it is +386.6 ps.
+block's worst path of +69.0 ps (run 10: +393.8 ps). The record of run 09 gave +533.7 ps, read
+with ideal wires; read properly it is +386.6 ps.
 
 The second fixed latency is load to chain. A unit-stride load is granted in ``I``, computes
 its word address in ``I+1``, arbitrates the data banks in ``I+2``, accesses them in ``I+3``,
@@ -295,12 +295,15 @@ cause of the late branch was a detour: the global route reached three of the sta
 by a 45 um path south of a register file, partly on M3, with 170 ps of slew. The balance has
 therefore moved to global-route parasitics, with the detour repair above. On run 10's
 placement that put ``clk`` at 292.9 to 357.6 ps at the end of the global-route stage, against
-run 10's 297.7 to 398.7 ps (global-route parasitics both, so estimates).
+run 10's 297.7 to 398.7 ps (global-route parasitics both, so estimates). Run 12, the clean run
+of that flow, reads 333.6 ps of insertion and 61.4 ps of skew at SS with the SPEF read back,
+and 231.1 and 46.9 ps at FF: the limits are met, by 16.4 and 18.6 ps.
 
 The SRAM clock pins are taken off before the tree is built and then driven from their own
-buffers at a higher tree level, about 50 ps ahead of the registers that launch into them. That
-meets the macros' 50 ps hold by skew instead of with thousands of hold buffers, and keeps their
-25 fF pins off the register leaves' slew. The ``s_axi_aclk`` tree is delayed to the core tree's
+buffers at a higher tree level, ahead of the registers that launch into them (80.5 to 97.2 ps
+before the mean flip-flop in run 12, an estimate). That meets the macros' 50 ps hold by skew
+instead of with thousands of hold buffers, and keeps their 25 fF pins off the register leaves'
+slew. The ``s_axi_aclk`` tree is delayed to the core tree's
 mean insertion, so the crossing paths need little hold repair. A flip-flop or clock gate more
 than 25 um from its net's driver hangs on a copy of that driver (a buffer or a clock gate with
 the same inputs) placed among its neighbours, at the same tree level, since the tree builder's

@@ -135,3 +135,12 @@ Hold, overflow and DRC are not measured before global routing and the clock tree
      - not run
      - not measured
      - ``11-clock-tree-trials.rst``
+   * - 12
+     - clean run to signoff and the project's checks; tree balanced on global-route parasitics
+     - +69.0
+     - 0
+     - +4.9 at FF
+     - 0
+     - 0
+     - 7,716
+     - ``12-release.rst``

@@ -8,48 +8,45 @@ load-store unit on an 8 KB data memory that the fabric fills and drains. The reg
 holds eight vectors per thread in four 64x64 two-port macros, and the data memory is four
 256x64 macros. An AXI4-Lite port at 400 MHz holds the control and performance registers.
 
-![Routed block of run 10, registers coloured by unit](runs/10-release.png)
+![Routed block of run 12, registers coloured by unit](runs/12-release.png)
 
-The block is **not signed off** against its specification. The RTL is frozen from commit
-`988dc6a`, with one later change that a report called for (`RUN` registered in the issue unit,
-commit `2060cc8`), and the outline is fixed at 163.688 x 130.950 um. Run 10, `make signoff
-RECORD=1` from a clean clone of commit `8fd675e` with the locked copy beside it, ran through
-once in 2 h 30 min and `signoff` gave SIGNOFF PASS (28 checks passed). The project's own
-clock-tree check then failed: `clk` insertion is 373.8 ps and skew 93.2 ps at SS, against the
-specification's 350 and 80 ps, and release 1.0 has not been made. The flow now balances the
-tree on the global router's parasitics and gives detoured tree loads a repeater (see Open);
-the clean run of this flow decides the item, so `signoff/pending` no longer lists it.
+The block is signed off against its specification by run 12: `make signoff RECORD=1` from a
+clean clone of commit `dac7c22`, with the locked copy beside it, ran through once in 2 h 41 min,
+`signoff` gave SIGNOFF PASS (28 checks passed), every project check passed, and
+`signoff/pending` is empty. The RTL is frozen from commit `988dc6a`, with one later change that
+a report called for (`RUN` registered in the issue unit, commit `2060cc8`), and the outline is
+fixed at 163.688 x 130.950 um.
 
 ## Targets and results
 
-Figures are from run 10 (`runs/10-release.rst`), the `make signoff RECORD=1` run of commit
-`8fd675e` from a clean clone, timed by `signoff` with extracted parasitics, unless the row
+Figures are from run 12 (`runs/12-release.rst`), the `make signoff RECORD=1` run of commit
+`dac7c22` from a clean clone, timed by `signoff` with extracted parasitics, unless the row
 names another run. The SRAM macros have typical-only views, so paths through them, power and
 IR drop are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns | setup WNS +41.2 ps | 10 |
-| hold at FF | 0 ps | +3.1 ps; TT +18.2 ps, SS +32.0 ps | 10 |
-| AXI clock, synchronous to the core clock | 2.5 ns | met in the same run | 10 |
-| scan shift | 100 MHz | setup +7.38 ns; hold as in `func` | 10 |
-| insertion delay, skew at SS | 350 ps, 80 ps | `clk` **373.8 ps** and **93.2 ps**, `s_axi_aclk` 287.2 ps and 1.8 ps (project check, SPEF read back; run 09: 418.5 and 153.0 ps) | 10 |
-| port-register offset of `clk` from the mean | 62.5 ps | 29.6 ps at SS | 10 |
-| west port budget (op input, scalar return, `rst_n`) | 500 ps | worst setup +129.2 ps, hold +20.0 ps | 10 |
-| north port budget (fill, drain) | 625 ps | worst setup +98.8 ps, hold +19.1 ps | 10 |
-| AXI port budget | 1,000 ps | worst setup +1,128.1 ps, hold +13.0 ps | 10 |
-| outline, width to height | 1.25:1 | 1.2500, die 163.688 x 130.950 um (21,435 um2), frozen | 10 |
-| starting utilization | 53% | 52.74% (project check 52.67%) | 10 |
-| signal layers | M1 to M7 | routed on M2 to M7, 0 DRC, LVS and routing checks pass | 10 |
-| static IR drop per rail | 2.5% | 1.52% (estimate) | 10 |
-| SLVT share of cells | 28% | 15.57% | 10 |
-| clock-pin slew at TT | 60 ps | 32.1 ps | 10 |
-| data slew | 320 ps (Liberty) | 288.1 ps at SS, on a logic pin | 10 |
-| accumulate loop at SS, one cycle | 0 ps | +393.8 ps (SPEF read back), 17 cells deep, 640 registers with their RTL names in the RTL, the synthesized netlist and the final database | 10 |
-| MAC busy share, sustained four-thread workload | 85% | 100.0% | bench `+test=workload`, run 10 |
-| load to chain, no bank conflict | 8 cycles | 6 cycles | bench `+test=chain`, run 10 |
-| planned size | 51,000 cells | 46,762 after synthesis, 51,483 placed | 10 |
-| power at TT, sustained workload | | 58.75 mW (estimate) | 10 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns | setup WNS +69.0 ps | 12 |
+| hold at FF | 0 ps | +4.9 ps; TT +16.9 ps, SS +32.2 ps | 12 |
+| AXI clock, synchronous to the core clock | 2.5 ns | met in the same run | 12 |
+| scan shift | 100 MHz | setup +7.38 ns; hold as in `func` | 12 |
+| insertion delay, skew at SS | 350 ps, 80 ps | `clk` 333.6 ps and 61.4 ps, `s_axi_aclk` 284.4 ps and 1.9 ps (project check, SPEF read back; run 10: `clk` 373.8 and 93.2 ps) | 12 |
+| port-register offset of `clk` from the mean | 62.5 ps | 16.1 ps at SS | 12 |
+| west port budget (op input, scalar return, `rst_n`) | 500 ps | worst setup +125.1 ps, hold +24.7 ps | 12 |
+| north port budget (fill, drain) | 625 ps | worst setup +130.3 ps, hold +19.9 ps | 12 |
+| AXI port budget | 1,000 ps | worst setup +1,127.7 ps, hold +12.0 ps | 12 |
+| outline, width to height | 1.25:1 | 1.2500, die 163.688 x 130.950 um (21,435 um2), frozen | 12 |
+| starting utilization | 53% | 52.74% (project check 52.67%) | 12 |
+| signal layers | M1 to M7 | routed on M2 to M7, 0 DRC, LVS and routing checks pass | 12 |
+| static IR drop per rail | 2.5% | 1.52% (estimate) | 12 |
+| SLVT share of cells | 28% | 15.75% | 12 |
+| clock-pin slew at TT | 60 ps | 49.6 ps | 12 |
+| data slew | 320 ps (Liberty) | 278.3 ps at SS, on a logic pin | 12 |
+| accumulate loop at SS, one cycle | 0 ps | +394.7 ps (SPEF read back), 17 cells deep, 640 registers with their RTL names in the RTL, the synthesized netlist and the final database | 12 |
+| MAC busy share, sustained four-thread workload | 85% | 100.0% | bench `+test=workload`, run 12 |
+| load to chain, no bank conflict | 8 cycles | 6 cycles | bench `+test=chain`, run 12 |
+| planned size | 51,000 cells | 46,762 after synthesis, 50,809 placed | 12 |
+| power at TT, sustained workload | | 58.71 mW (estimate) | 12 |
 
 ## Status
 
@@ -63,64 +60,56 @@ Closed:
   branches), both in CI; the `axi` test now checks when a `RUN` write reaches issue;
 - constraints for `func` and `shift`, including the 30 ps clock-pin skew between `clk` and
   `s_axi_aclk` that the modem must hold;
-- setup at SS: the `RUN` path that set run 07's worst path is gone; the worst endpoint is now
-  an op-queue clock-gate enable at +41.2 ps, then the LSU's result tag into the crossbar at
-  +51.6 ps (run 10);
-- hold at FF: +3.1 ps in run 10 with no ECO needed; hold buffers after the tree went from
-  5,223 (run 07) to 1,566 (run 09, chains stitched by clock-gate group) and 1,081 (run 10), and
-  on the routed database from 6,839 to 2,886 and 2,690; the SRAM-input hold buffers fell from
-  649 to 45 in run 10, with the SRAM clocks 63 to 69 ps ahead of the mean flip-flop;
-- the scan-enable tree is built by design, and the worst data slew (288.1 ps in run 10) is not
-  on it; the port-register offset is 29.6 ps against 62.5 ps (run 10);
+- setup at SS: the `RUN` path that set run 07's worst path is gone; the worst endpoints are now
+  the LSU's result valid into the crossbar at +69.0 ps and an op-queue clock-gate enable at
+  +69.3 ps (run 12);
+- hold at FF: +4.9 ps in run 12 with no ECO needed; hold buffers after the tree went from
+  5,223 (run 07) to 1,566 (run 09, chains stitched by clock-gate group), 1,081 (run 10) and
+  1,097 (run 12), and on the routed database from 6,839 to 2,886, 2,690 and 2,029 (run 12); the
+  SRAM-input hold buffers fell from 649 (run 09) to 45 (run 10) and 1 (run 12), with the SRAM
+  clocks 80 to 97 ps ahead of the mean flip-flop;
+- the clock tree: the tree builder's delay buffers are taken out, the trunk is upsized, far
+  sinks hang on copies of their drivers, the tree is routed globally inside its stage, tree
+  loads that a detour makes late get a repeater, and the balance reads global-route
+  parasitics. Run 12 reads 333.6 ps of insertion and 61.4 ps of skew at SS, against 350 and
+  80 ps; runs 09 and 10 had missed (418.5 and 153.0 ps, 373.8 and 93.2 ps);
+- the scan-enable tree is built by design, and the worst data slew (278.3 ps in run 12) is not
+  on it; the port-register offset is 16.1 ps against 62.5 ps (run 12);
 - the congestion map comes from the global router's own gcell grid and is checked against its
   tables; `make timing-classes` classes setup endpoints and hold buffers;
-- the hand-off views, each read back by the tool that consumes it (runs 09 and 10: LEF and
+- the hand-off views, each read back by the tool that consumes it (runs 09, 10 and 12: LEF and
   both Liberty models read by OpenROAD, the netlist with each SPEF and each stand-alone SDC by
   OpenSTA, with the flow's own slack on `6_final`);
-- the routed-database ECO stage: it now also takes off other nets' M1 and M2 wires over the
-  cells that it adds, which left the new pins no access while kept fixed; on run 09's routed
-  database it added 10 hold buffers, rerouted 68 nets (19 of its own, 5 split pin connections,
-  45 over its new cells, no others) and ended with 0 violations in three iterations, hold
-  +4.5 ps and setup +37.9 ps extracted, 45 minutes at 8 threads. Run 10 needed no ECO, and the
-  stage kept its database as it was;
-- the project's clock-tree and accumulate-loop checks now read the SPEF back before timing:
+- the routed-database ECO stage: it also takes off other nets' M1 and M2 wires over the cells
+  that it adds, which left the new pins no access while kept fixed; on run 09's routed database
+  it added 10 hold buffers, rerouted 68 nets (19 of its own, 5 split pin connections, 45 over
+  its new cells, no others) and ended with 0 violations in three iterations, hold +4.5 ps and
+  setup +37.9 ps extracted, 45 minutes at 8 threads. Runs 10 and 12 needed no ECO, and the
+  stage kept their databases as they were;
+- the project's clock-tree and accumulate-loop checks read the SPEF back before timing:
   extraction alone had left the timer with ideal wires, so run 09's records of 270.2 ps of
   insertion, 91.8 ps of skew and +533.7 ps on the accumulate loop were too good (418.5 ps,
   153.0 ps and +386.6 ps read properly);
-- `signoff` on run 10, a clean run: SIGNOFF PASS, 28 checks passed (lock and goals among them);
+- `signoff` on run 12, a clean run: SIGNOFF PASS, 28 checks passed (lock and goals among them);
   `record` wrote `runs/signoff.csv` from that run.
 
 Open:
 
-- the clock tree misses the specification: `clk` insertion 373.8 ps and skew 93.2 ps at SS
-  against 350 and 80 ps (run 10; run 09 418.5 and 153.0 ps). The flow now takes the tree
-  builder's delay buffers out and balances by the timer's arrivals, which put every flip-flop
-  at 282.5 to 324.1 ps at the tree stage; routed, 458 LSU flip-flops behind two leaf buffers
-  and the result gate came 47 to 51 ps later than that estimate, from a ten-load star, 11 to
-  58 um across, that the tree builder's delay buffer had driven from beside the leaves. The global router's parasitics foresee the
-  routed arrivals (correlation 0.977, 3.3 ps standard deviation on run 10) where the placement
-  estimate that set the balance did not (0.371). Run 07's tree was never read with the SPEF
-  back, so runs 09 and 10 are the two measured misses. A tree-stage trial that copied drivers
-  for far buffer loads made the tree later (436 ps before balancing) and was not kept. The
-  cause of the late branch is a detour: the global route reached three of the star's ten loads
-  by a 45 um path south of a register file, partly on M3, with 170 ps of slew. The tree stage
-  now routes the tree globally, gives tree loads that arrive over 25 ps after their net's
-  earliest a repeater halfway to them, and balances on global-route parasitics, routing each
-  round's buffers incrementally. On run 10's placement this put `clk` at 292.9 to 357.6 ps at
-  the end of the global-route stage, where run 10 had 297.7 to 398.7 ps (both read with
-  global-route parasitics, so estimates; run 10's routed arrivals were 23.5 ps earlier than its
-  global-route ones). The clean run of this flow is the third attempt;
 - the port-register offset has no designed margin: four attempts at clocking the port
   registers on purpose were worse than the tree builder's own result (run 08 record), and the
-  29.6 ps of run 10 follow the tree;
+  16.1 ps of run 12 follow the tree;
 - the SRAM clock buffers are still hung by tree level, not by arrival, so the SRAM-input hold
-  depends on the tree (649 hold buffers in run 09, 45 in run 10);
+  depends on the tree (649 hold buffers in run 09, 45 in run 10, 1 in run 12);
+- the clock-pin slew rose from 32.1 ps (run 10) to 49.6 ps (run 12), 10.4 ps under its limit,
+  on a flip-flop of the crossbar's scalar group; the tree stage does not yet bound it;
+- the clock balance leaves nodes up to one balance step (about 24 ps) early, and a full global
+  route moved some tree groups by up to 30 ps against the stage's incremental routes (run 11
+  record): that sets most of the 61.4 ps of skew;
 - two control-logic mutants survive, a register-file write enable and a read enable stuck at
   1; both leave every port output unchanged (see the run 07 record);
 - `OPS` and `STALLS` count their event one cycle late; the interface document now states it;
 - the wire-decoding loops of the ECO stage repeat one pattern twice (`duplicates`), kept as
-  they are since run 10 ran them;
-- release 1.0 is not made, since the block misses the clock-tree limits of its specification.
+  they are since runs 10 and 12 ran them.
 
 ## Test command
 
