@@ -28,7 +28,7 @@ OPENROAD := $(STAGE_ENV) openroad -exit -no_init -threads $(NUM_CORES)
 
 COMMON_TCL := flow/settings.tcl flow/common.tcl
 
-.PHONY: all synth floorplan place cts grt route eco final gds handoff picture congestion ci-flow check-floorplan test-check-floorplan clean-flow FORCE
+.PHONY: all synth floorplan place cts grt route eco final gds handoff picture picture-final congestion ci-flow check-floorplan test-check-floorplan clean-flow FORCE
 all: place
 
 # CONTENT HASHES
@@ -265,11 +265,18 @@ test-handoff: $(HANDOFF)/vpu_slow.lib $(HANDOFF)/vpu_fast.lib $(HANDOFF)/vpu.v $
 # Registers are drawn in their unit's colour, and cells whose names synthesis made up in grey.
 PYTHON_EXE ?= python3
 
+# The routed picture, drawn from 6_final, is the one in the README and the run records.
 picture: $(FLOW)/reports/placed.png
+
+picture-final: $(FLOW)/reports/final.png
 
 $(FLOW)/reports/placed.png: $(FLOW)/3_4_placed.odb flow/picture_dump.tcl flow/picture.py
 	PICTURE_DB=$< PICTURE_BOXES=$(FLOW)/reports/placed_boxes.txt openroad -exit -no_init flow/picture_dump.tcl > $(LOGS)/picture.log 2>&1
 	$(PYTHON_EXE) flow/picture.py $(FLOW)/reports/placed_boxes.txt $@
+
+$(FLOW)/reports/final.png: $(FLOW)/6_final.odb flow/picture_dump.tcl flow/picture.py
+	PICTURE_DB=$< PICTURE_BOXES=$(FLOW)/reports/final_boxes.txt openroad -exit -no_init flow/picture_dump.tcl > $(LOGS)/picture_final.log 2>&1
+	$(PYTHON_EXE) flow/picture.py $(FLOW)/reports/final_boxes.txt $@
 
 # CONGESTION MAP
 # The dump routes the stage database twice more, which takes about 15 minutes on two threads.
