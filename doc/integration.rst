@@ -185,8 +185,9 @@ registered, so no arc of the timing model passes through a macro.
 Figures
 -------
 
-Run 12, the signed-off run, passed ``signoff`` and every project check. The insertion figures
-below are those a modem should balance against.
+Run 12, the signed-off run, passed ``signoff`` and every project check. Run 13 repeated it at
+the same commit, figure for figure, and passed the release bars: it is release 1.0. The
+insertion figures below are those a modem should balance against.
 
 .. list-table::
    :header-rows: 1
@@ -257,7 +258,7 @@ Hand-off views
 
 The block is handed off as the views below, written from the final database. The GDS holds the
 SRAM macros as empty cells, because the kit has no layout for them. The last column gives the tool
-that reads each view back, and what it found in run 12 (the same as in runs 09 and 10).
+that reads each view back, and what it found in run 12 (the same as in runs 09, 10 and 13).
 
 .. list-table::
    :header-rows: 1

@@ -181,3 +181,10 @@ registers (worst +69.0 ps); six are clock-gate enables of op-queue entries and L
 gates (worst +69.3 ps, from ``u_issue.rtab_q[9]``); one is the port path ``rst_n`` to
 ``u_axi.s_axi_rdata[12]`` (+122.6 ps). Worst by class over every endpoint: register +69.0 ps,
 clock-gate enable +69.3 ps, port +122.6 ps, SRAM input +607.6 ps, SRAM output +973.8 ps.
+
+Release run
+-----------
+
+``signoff run --release`` on this run's databases had not ended when the machine was replaced,
+and its build folder was lost. Run 13 (``13-release.rst``) repeats this run at the same commit,
+figure for figure, and carries the release verdict.

@@ -144,3 +144,12 @@ Hold, overflow and DRC are not measured before global routing and the clock tree
      - 0
      - 7,716
      - ``12-release.rst``
+   * - 13
+     - run 12 repeated on a new machine, then ``signoff run --release``; the same figures
+     - +69.0
+     - 0
+     - +4.9 at FF
+     - 0
+     - 0
+     - 7,716
+     - ``13-release.rst``

@@ -15,7 +15,9 @@ clean clone of commit `dac7c22`, with the locked copy beside it, ran through onc
 `signoff` gave SIGNOFF PASS (28 checks passed), every project check passed, and
 `signoff/pending` is empty. The RTL is frozen from commit `988dc6a`, with one later change that
 a report called for (`RUN` registered in the issue unit, commit `2060cc8`), and the outline is
-fixed at 163.688 x 130.950 um.
+fixed at 163.688 x 130.950 um. Run 13 repeated run 12 at the same commit on the machine that
+replaced run 12's, figure for figure, and `signoff run --release` on run 13's databases gave
+SIGNOFF PASS: that is release 1.0.
 
 ## Targets and results
 
@@ -91,7 +93,10 @@ Closed:
   insertion, 91.8 ps of skew and +533.7 ps on the accumulate loop were too good (418.5 ps,
   153.0 ps and +386.6 ps read properly);
 - `signoff` on run 12, a clean run: SIGNOFF PASS, 28 checks passed (lock and goals among them);
-  `record` wrote `runs/signoff.csv` from that run.
+  `record` wrote `runs/signoff.csv` from that run. Run 13, the same run of the same commit on
+  a new machine, gave the same verdict and the same `runs/signoff.csv`, byte for byte;
+- release 1.0: `signoff run --release` on run 13 gave SIGNOFF PASS, 29 checks passed (see
+  Release 1.0).
 
 Open:
 
@@ -106,10 +111,44 @@ Open:
   route moved some tree groups by up to 30 ps against the stage's incremental routes (run 11
   record): that sets most of the 61.4 ps of skew;
 - two control-logic mutants survive, a register-file write enable and a read enable stuck at
-  1; both leave every port output unchanged (see the run 07 record);
+  1; both leave every port output unchanged (see the run 07 record). `signoff` simulates each
+  mutant as one flat netlist written by Yosys, in which the bench can watch only the ports, so
+  a bench check on register-file accesses cannot reach them; `signoff run --only mutants` at
+  commit `e3bb844` drew the same two survivors (30 of 30, 18 of 20 in control logic);
 - `OPS` and `STALLS` count their event one cycle late; the interface document now states it;
 - the wire-decoding loops of the ECO stage repeat one pattern twice (`duplicates`), kept as
   they are since runs 10 and 12 ran them.
+
+## Release 1.0
+
+Release 1.0 is built from commit `dac7c22`, tagged `v1.0`. Runs 12 and 13 signed it off: each
+was `make signoff RECORD=1` in a clean clone of that commit, with the locked copy beside it,
+started once and not restarted, to SIGNOFF PASS with every project check passing and
+`signoff/pending` empty. Run 13, on the machine that replaced run 12's, repeated run 12 figure
+for figure (`runs/13-release.rst`). `signoff run signoff/vpu.toml --release -j 8` on run 13's
+databases gave:
+
+    SIGNOFF PASS vpu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars judged `record` too: `runs/signoff.csv` agreed with the run in all 16 items.
+
+What is closed and what is open is listed under Status: every target of the table above is
+met, and the open items are margins and methods, none of them a miss. The figures that rest
+on the SRAM macros' typical-only views (paths through the macros, power and IR drop) are
+estimates. Commits after `dac7c22` change only records and documents, unless their messages
+say otherwise.
+
+To rebuild it, with the locked copy in `../shared` beside the checkout and the tools below:
+
+```
+git checkout v1.0
+make signoff
+```
+
+`make signoff` builds every stage from the RTL, writes the hand-off views (`make handoff`) and
+runs `signoff` and the project's checks; on eight threads it took 2 h 41 min in run 12 and
+3 h 50 min on run 13's slower machine. `signoff run signoff/vpu.toml --release` then judges the
+result.
 
 ## Test command
 
@@ -137,7 +176,7 @@ Other targets:
 | `make handoff` | the hand-off views, each read back: GDS, LEF, Liberty for `func` at SS and FF (one corner a session), SPEF at SS and FF, the scan-stitched netlist with its chain and order files, and stand-alone SDC for `func` and `shift`; `make test-handoff` feeds the read-back bad views |
 | `make signoff` | every stage from a clean checkout, the hand-off views, `signoff run` and the checks below; `RECORD=1` renews `runs/signoff.csv` |
 | `make checks` | the project's own checks on whatever has been built |
-| `make picture`, `congestion` | the placement picture, and the congestion map from the global router's own gcell grid |
+| `make picture`, `picture-final`, `congestion` | the pictures of the placed and of the routed database, registers in their unit's colour, and the congestion map from the global router's own gcell grid |
 | `make timing-classes CLASSES_STAGE=...` | setup endpoints by class at SS and hold buffers by the path they repair |
 | `make port-margins` | worst setup at SS and hold at FF through each port group, after `signoff` |
 
