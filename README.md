@@ -165,7 +165,9 @@ clean clone of commit `f48ac88`, with the locked copy beside it, it passed in 1,
 minutes), against the aim of 20, while a release run's global and detailed routing took eight
 further cores; the mutants (881 s) set the time. Commit `e998394` took 1,139 s (19.0
 minutes) the same way, beside a three-thread project check, under the aim by one minute.
-Commit `71fc840` had taken 1,150 s.
+Commit `71fc840` had taken 1,150 s. On the slower machine of run 13, whose detailed routing
+took 1.65 times run 12's, commit `b08d5d8` passed the same way, alone on the machine, in 1,487 s
+(24.8 minutes), over the aim; the mutants (1,289 s) set the time there too.
 
 Other targets:
 
