@@ -138,7 +138,8 @@ on the SRAM macros' typical-only views (paths through the macros, power and IR d
 estimates. Commits after `dac7c22` change only records and documents, unless their messages
 say otherwise.
 
-To rebuild it, with the locked copy in `../shared` beside the checkout and the tools below:
+To rebuild it, with the tools below, and the locked copy of the limits beside the checkout for
+`lock`:
 
 ```
 git checkout v1.0
