@@ -344,6 +344,25 @@ port-margins:
 	  grep '^FIGURE port_margin' $(LOGS)/port_margins_$$corner.log; \
 	done
 
+# POWER TABLE
+# The workload's signoff power by cell class, unit and threshold flavour, and the flip-flops behind
+# each clock gate, as tables for a run record.
+.PHONY: power-table
+power-table:
+	@mkdir -p $(FLOW)/reports
+	python3 flow/power_table.py $(SIGNOFF_OUT) --netlist $(FLOW)/6_final.v --out $(FLOW)/reports/power_table.rst
+
+# CLOCK TREE CELLS
+# The tree's buffers, clock gates and dummy loads of a stage by level, role and cell.
+TREE_STAGE ?= 6_final
+
+.PHONY: clock-tree-cells
+clock-tree-cells: $(FLOW)/reports/clock_tree_cells_$(TREE_STAGE).txt
+
+$(FLOW)/reports/clock_tree_cells_%.txt: $(FLOW)/%.odb flow/clock_tree_cells.tcl
+	@mkdir -p $(LOGS) $(FLOW)/reports
+	DATABASE=$< REPORT=$@ $(OPENROAD) flow/clock_tree_cells.tcl > $(LOGS)/clock_tree_cells_$*.log 2>&1
+
 clean-flow:
 	rm -rf $(FLOW)
 

@@ -163,3 +163,15 @@ def test_timing_classes_refuses_truncated_dump():
 def test_extraction_read_back_finds_unannotated_drivers():
     expect_failure(["openroad", "-exit", "-no_init", "-threads", "1", str(CASES / "extract_unannotated.tcl")],
                    r"2000 of 2100 drivers have no parasitics after reading")
+
+
+# POWER TABLE
+def test_power_table_refuses_unknown_cell():
+    SCRATCH.mkdir(parents=True, exist_ok=True)
+    table = SCRATCH / "power_table.rst"
+    table.unlink(missing_ok=True)
+    result = subprocess.run([sys.executable, "flow/power_table.py", str(CASES / "power_unknown_cell"),
+                             "--out", str(table)], cwd=ROOT, capture_output=True, text=True, timeout=300)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert result.stderr.startswith("power_table: cannot class u_lsu.g_bank[0].u_bank.u_sram"), result.stderr
+    assert not table.exists()
