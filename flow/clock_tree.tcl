@@ -35,10 +35,14 @@ if {[llength $macro_clock_iterms] != 12} {
 # TREE
 # The platform estimates clock wires at 51 ohm/um. The tree is routed on M5 and above, which
 # have 19 ohm/um or less.
+# Clustered by the builder's capacitance rule, release 1.0's leaf buffers drove 7 to 9 flip-flops
+# each, and 890 dummy loads balanced the tree. Leaves are clustered by count and spread instead,
+# and no dummy loads are used, because the tree is balanced below by the timer's arrivals.
 set_wire_rc -clock -layer $clock_wire_layer
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
-  -repair_clock_nets
+  -sink_clustering_size $clock_leaf_sinks -sink_clustering_max_diameter $clock_leaf_span \
+  -dont_use_dummy_load -repair_clock_nets
 
 # CLOCK INPUT BUFFER
 # The port's driver, a BUFx4 by the SDC, would drive the wire from the corner to the tree's
@@ -147,15 +151,169 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 76 "$delay_buffers delay buffers of the tree builder taken out"
 
+# SMALL LEAVES
+# Behind a clock gate the builder splits a few dozen flip-flops over up to eight leaf buffers
+# of its H-tree. Sibling leaves are merged while their flip-flops stay within the leaf count and
+# spread, and each leaf is then sized by its load.
+proc flop_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc leaf_only {inst} {
+  set net [output_net $inst]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return [llength [flop_loads $net]]
+}
+
+# Half-perimeter of the pins, in um
+proc pin_span {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+    - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+}
+
+set parents {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      incr buffers
+    }
+  }
+  if {$buffers > 1} {
+    lappend parents $net
+  }
+}
+
+# The closest pair of siblings that fits is merged first, until none fits.
+set merged 0
+foreach net $parents {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]] && [leaf_only $inst]} {
+      lappend leaves $inst
+    }
+  }
+  while {[llength $leaves] > 1} {
+    set best {}
+    foreach first $leaves {
+      foreach second $leaves {
+        if {[$first getId] >= [$second getId]} continue
+        set sinks [concat [flop_loads [output_net $first]] [flop_loads [output_net $second]]]
+        if {[llength $sinks] > $clock_leaf_sinks} continue
+        set span [pin_span $sinks]
+        if {$span <= $clock_leaf_span && (![llength $best] || $span < [lindex $best 0])} {
+          set best [list $span $first $second]
+        }
+      }
+    }
+    if {![llength $best]} break
+    lassign $best span kept removed
+    set kept_net [output_net $kept]
+    set removed_net [output_net $removed]
+    foreach iterm [flop_loads $removed_net] {
+      $iterm disconnect
+      $iterm connect $kept_net
+    }
+    odb::dbInst_destroy $removed
+    odb::dbNet_destroy $removed_net
+    set loads [flop_loads $kept_net]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    $kept setLocation [expr {round($sum_x / [llength $loads])}] [expr {round($sum_y / [llength $loads])}]
+    set leaves [lsearch -all -inline -not -exact $leaves $removed]
+    incr merged
+  }
+}
+
+# A clock gate drives only its subtree's root buffer. Where that root has few loads, it is
+# taken out and a stronger gate drives them, which takes one buffer delay off the gated paths,
+# the latest of the tree.
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+set gate_roots 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set gated_net [output_net $gate]
+  set loads [lmap iterm [$gated_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1} continue
+  set root [[lindex $loads 0] getInst]
+  if {![regexp {^BUF} [[$root getMaster] getName]]} continue
+  set root_net [output_net $root]
+  set root_loads [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $root_loads] > $clock_gate_fanout} continue
+  foreach iterm $root_loads {
+    $iterm disconnect
+    $iterm connect $gated_net
+  }
+  odb::dbInst_destroy $root
+  odb::dbNet_destroy $root_net
+  $gate swapMaster $gate_master
+  incr gate_roots
+}
+utl::info FLW 141 "clock gates: $gate_roots root buffers taken out, their gates made $clock_gate_cell"
+
+set resized 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || ![regexp {^BUF} [[$inst getMaster] getName]]} continue
+  set flops [leaf_only $inst]
+  if {!$flops} continue
+  foreach {limit master} $clock_leaf_buffers {
+    if {$flops <= $limit} {
+      if {$master ne [[$inst getMaster] getName]} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        incr resized
+      }
+      break
+    }
+  }
+}
+utl::info FLW 140 "small leaves: $merged leaf buffers merged into a sibling, $resized leaf buffers resized by load"
+
 # TRUNK
 # Every flip-flop's clock passes the trunk, so what it saves comes off the insertion without
-# changing the skew. Tree buffers that drive only other buffers and clock gates are made the
-# strongest clock buffer, and the wire from the clock input buffer at the corner to the tree's
-# roots gets a repeater halfway.
+# changing the skew. Tree buffers ahead of the clock gates that drive only other buffers and
+# clock gates are made the strongest clock buffer, and the wire from the clock input buffer at
+# the corner to the tree's roots gets a repeater halfway. Behind a gate the subtrees are small,
+# and release 1.0's 114 strongest buffers there added power and no insertion margin.
+proc behind_gate {inst} {
+  while {[set driver [net_driver [driver_input_net $inst]]] ne "NULL"} {
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return 1
+    }
+    set inst $driver
+  }
+  return 0
+}
+
 set trunk_master [[ord::get_db] findMaster $clock_trunk_buffer]
 set trunk_count 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]] || ![regexp {^BUF} [[$inst getMaster] getName]]} continue
+  if {[behind_gate $inst]} continue
   set leaf 0
   foreach iterm [[output_net $inst] getITerms] {
     if {[$iterm isInputSignal] && ![regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
@@ -659,6 +817,21 @@ for {set added 0} {$added < 12} {incr added} {
   }
 }
 connect_supplies
+
+# FLIP-FLOP FLAVOUR
+# Synthesis maps every flip-flop to LVT. Its RVT twin has the same footprint, 3% less
+# clock-pin capacitance, less internal energy a clock edge and a tenth of the leakage. The swap
+# follows the balance, which it moves by less than a picosecond, and setup repair takes up the
+# slower clock-to-output.
+set flop_swaps 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(SDFHx\d+)_ASAP7_75t_L$} [[$inst getMaster] getName] -> base]} {
+    $inst swapMaster [[ord::get_db] findMaster ${base}$flop_flavour]
+    incr flop_swaps
+  }
+}
+utl::info FLW 143 "$flop_swaps flip-flops made ${flop_flavour}"
+
 write_db $flow_dir/4_0_tree.odb
 
 # TIMING REPAIR

@@ -76,10 +76,20 @@ set clock_layers {M4 M7}
 set place_density 0.62
 
 # CLOCK TREE
+set flop_flavour _ASAP7_75t_R           ;# flip-flops from the tree stage on
 set timing_corners {slow fast}
 set clock_wire_layer M5
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_leaf_sinks 24                 ;# flip-flops on one leaf buffer at most
+set clock_leaf_span 30.0                ;# um, half-perimeter of one leaf buffer's flip-flops at most
+set clock_leaf_buffers {
+  8 BUFx4_ASAP7_75t_SL
+  16 BUFx8_ASAP7_75t_SL
+  24 BUFx12_ASAP7_75t_SL
+}                                       ;# largest leaf load and its buffer
+set clock_gate_cell ICGx4_ASAP7_75t_SL  ;# a clock gate that drives its subtree's loads itself
+set clock_gate_fanout 6                 ;# loads of a gate's root buffer, at most, for the gate to take them
 set clock_input_buffer BUFx16f_ASAP7_75t_SL
 set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
 set macro_clock_pins {clk rclk wclk}
