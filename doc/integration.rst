@@ -156,6 +156,34 @@ The power estimate under `Figures`_ is taken at TT and 800 MHz on the testbench'
 workload, four threads running complex FIR and correlation kernels. Its activity comes from a
 simulation without cell delays, so glitch power is left out.
 
+Most of the figure is not the block's own logic. Of release 1.0's 58.71 mW (run 13), 46.56 mW
+are the eight SRAM macros: 26.56 mW from their typical-only Liberty views and 20.00 mW that the
+specification adds for their arrays (2.0 mW for each register-file bank and 3.0 mW for each data
+bank). The modem should budget the SRAMs from their real views in its place. The cells that the
+block places take the other 12.15 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cells
+     - mW at TT
+   * - clock tree buffers, dummy loads and clock gates
+     - 2,526
+     - 4.70
+   * - flip-flops
+     - 9,305
+     - 3.23
+   * - logic and inverters
+     - 33,878
+     - 3.22
+   * - other buffers (placement, hold and port buffers)
+     - 5,100
+     - 1.01
+
+Leakage of the standard cells is 0.20 mW at TT, 0.16 mW of it in SLVT cells. The table is
+written by ``make power-table`` from a signoff run.
+
 The specification gives the block a static drop of at most 2.5% per rail, and that is the
 block's share of the chip's budget. The sign-off analysis takes ideal supplies at the block's
 M9 straps, so the figure covers the path from those pins to the cells. The drop in the modem's

@@ -271,9 +271,9 @@ on the upper levels. Its latency balancer then evens out the subtrees behind the
 with delay buffers sized by its own delay model; in run 09 that put up to three of them (85 ps)
 on the way to a quarter of the flip-flops, and the tree, read with the SPEF, had 418.5 ps of
 insertion and 153.0 ps of skew at SS. The flow therefore takes those delay buffers out and
-balances by the timer's own arrivals: the tree buffers that drive only buffers and clock gates
-become BUFx16f, the wire from the clock input buffer to the roots gets a repeater halfway, and
-the tree is routed globally. A buffer or clock gate that arrives more than 25 ps after the
+balances by the timer's own arrivals: the tree buffers ahead of the clock gates that drive only
+buffers and clock gates become BUFx16f, the wire from the clock input buffer to the roots gets
+a repeater halfway, and the tree is routed globally. A buffer or clock gate that arrives more than 25 ps after the
 earliest tree load of its net, which happens where the route detours round a macro, gets a
 BUFx16f repeater halfway from the net's driver to it, outside the macros. Then, from the roots
 down and one tree level at a time, each buffer or clock gate whose latest flip-flop arrives a
@@ -298,6 +298,22 @@ placement that put ``clk`` at 292.9 to 357.6 ps at the end of the global-route s
 run 10's 297.7 to 398.7 ps (global-route parasitics both, so estimates). Run 12, the clean run
 of that flow, reads 333.6 ps of insertion and 61.4 ps of skew at SS with the SPEF read back,
 and 231.1 and 46.9 ps at FF: the limits are met, by 16.4 and 18.6 ps.
+
+The clock network took 4.70 mW of release 1.0's 12.15 mW of cell power on the workload, more
+than all the flip-flops (run 13, estimates). The tree builder had clustered its leaves by
+buffer capacitance, so that about 1,100 leaf buffers drove 7 to 9 flip-flops each, and it had
+added 890 dummy loads for its own balance. The tree is therefore built for power within the
+insertion and skew limits:
+
+- leaves are clustered by count and spread, 24 flip-flops within 30 um at most, and the
+  builder adds no dummy loads;
+- behind a clock gate, sibling leaves are merged while they stay within those limits, and
+  each leaf buffer is sized by its load (BUFx4 up to 8 flip-flops, BUFx8 up to 16, BUFx12
+  above);
+- a clock gate whose root buffer drives six loads or fewer drives them itself as an
+  ICGx4 SLVT, which takes one buffer delay off the gated paths, the latest of the tree;
+- BUFx16f is kept to the trunk ahead of the gates;
+- the flip-flops become RVT once the tree is balanced.
 
 The SRAM clock pins are taken off before the tree is built and then driven from their own
 buffers at a higher tree level, ahead of the registers that launch into them (80.5 to 97.2 ps
