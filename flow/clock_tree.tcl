@@ -818,20 +818,6 @@ for {set added 0} {$added < 12} {incr added} {
 }
 connect_supplies
 
-# FLIP-FLOP FLAVOUR
-# Synthesis maps every flip-flop to LVT. Its RVT twin has the same footprint, 3% less
-# clock-pin capacitance, less internal energy a clock edge and a tenth of the leakage. The swap
-# follows the balance, which it moves by less than a picosecond, and setup repair takes up the
-# slower clock-to-output.
-set flop_swaps 0
-foreach inst [$block getInsts] {
-  if {[regexp {^(SDFHx\d+)_ASAP7_75t_L$} [[$inst getMaster] getName] -> base]} {
-    $inst swapMaster [[ord::get_db] findMaster ${base}$flop_flavour]
-    incr flop_swaps
-  }
-}
-utl::info FLW 143 "$flop_swaps flip-flops made ${flop_flavour}"
-
 write_db $flow_dir/4_0_tree.odb
 
 # TIMING REPAIR

@@ -76,7 +76,6 @@ set clock_layers {M4 M7}
 set place_density 0.62
 
 # CLOCK TREE
-set flop_flavour _ASAP7_75t_R           ;# flip-flops from the tree stage on
 set timing_corners {slow fast}
 set clock_wire_layer M5
 set clock_root_buffer BUFx12_ASAP7_75t_SL
