@@ -155,6 +155,63 @@ their plusargs in ``design.json``. Flow runs have a record in ``runs/``.
      - The specification makes a pin-to-pin skew of at most 30 ps an integration requirement,
        and paths between the clocks carry it in their uncertainty (70 ps setup, 40 ps hold).
      - ``signoff`` slack in ``func`` and ``shift`` at both corners, with ``constraints/func.sdc``
+   * - R19
+     - Every op that reaches the far part of a reservation table does so only from some VL (an
+       indexed store reads at ``I+17`` from VL 9). Thread 0 runs at VL 8, a ``SETVL 16`` is
+       granted and a ``VSTX`` is staged with ``far_reach`` formed at VL 8, so it is clear. The
+       ``VSTX`` is granted at VL 16 with reads at ``I+18``, ``I+22``, ``I+26`` and ``I+30``, the
+       far gate stays shut and those reservations are lost. Another thread's read of that bank
+       at ``I+18`` is then granted into the same slot.
+     - serious
+     - ``far_reach`` is formed from the op's class, split and shared-bank bits at VL 16, which
+       covers every VL. A thread's stage is also loaded only after its previous op, a ``SETVL``
+       included, has been granted. The workload's ``VLD``, ``VMACZ`` and ``VMACCZ`` stay below
+       the boundary.
+     - the gate assertions in ``vpu_issue``, active in all twelve bench runs (a copy without
+       the far gate's staged term fails eleven of them on the assertion)
+   * - R20
+     - The far flip-flops move from free leaves to a gated branch, and gated branches are the
+       latest in the tree. They launch into the conflict check that ends at the op-queue gate
+       enables, +69.3 ps from ``rtab_q[9]`` in run 12. At the same depth a far bit clocked 61.4
+       ps later (run 12's skew) keeps +7.9 ps, and one clocked 80 ps later (the skew limit)
+       fails by 10.7 ps.
+     - serious
+     - The specification states the rule that the far leaves are clocked no later than the free
+       leaves of the tables. The tree builder does not enforce it. The RTL keeps the far enable
+       shallow, with ``far_reach`` registered in the stage.
+     - setup slack at SS from the far table bits to the op-queue gate enables in run 15's
+       sign-off, the next full run
+   * - R21
+     - Removing the reset or the ``SETVL`` term from a write gate changes no port, because a
+       closed write gate means that every counter of its thread is zero and a chain flag is read
+       only while its counter is not. That adds eight mutants that the testbench cannot kill to
+       the enables stuck at 1, against release 1.0's margin of four in the control draw (18 of
+       20, bar 14).
+     - serious
+     - The write gates have neither term, like the far gate. The chain flags can then keep a
+       stale value through a reset or a ``SETVL`` while their counter is zero, and they are read
+       only while it is not. Only the mask gate keeps its reset term, because 16 and 0xFFFF differ
+       from the held values and the bench fails without it.
+     - a copy without the mask gate's reset term fails all twelve bench runs;
+       ``signoff run --only mutants`` on the gated RTL catches 30 of 30 and 19 of 20 in control;
+       the mutant draw of run 15's sign-off, the next full run
+   * - R22
+     - The mask gate drives 188 flip-flops, eight leaves of 24, so it keeps a root buffer and its
+       ``mask_left_q`` leaves are three cells after its clock pin. Its enable loses about 195 ps,
+       not the 100 ps allowed, and the write and far enables about 150 ps.
+     - minor
+     - The figures and the cell count are corrected in the specification. About 1,015 ps remain
+       against the 300 ps that six levels need.
+     - clock-gating setup of the six gates at SS in run 15's sign-off, the next full run
+   * - R23
+     - The far range is fixed at read slots 31 to 17. If the read boundary comes down to bit 9
+       for two lanes and the flag is left as it is, a non-split ``VSTS`` at VL 16 reads at
+       ``I+10`` to ``I+16`` with ``far_reach`` clear, the gate stays shut and those reads are not
+       reserved.
+     - minor
+     - ``FAR_READ`` and ``FAR_WRITE`` in ``vpu_issue`` set both the gated bits and the slots that
+       set ``far_reach``.
+     - the gate assertions in all twelve bench runs, which also pass with ``FAR_READ`` at 9
 
 R16 to R18 come from a second review of the plan, made after the RTL was written. The same
 review raised two more cases that the design already handled, and the bench now covers them:
@@ -165,3 +222,8 @@ review raised two more cases that the design already handled, and the bench now 
 - A chained consumer that is slower than its producer, such as a split strided store after an
   ALU op or a one-lane MAC after a load, reads each beat in its own slot from the forwarding
   stage or from the bank once written, so no beat is lost (``+test=chain``).
+
+R19 to R23 come from a review of the clock gates in issue (specification, section Clock gates in
+issue), made before the gates entered the RTL. It also asked for a new case with a ``SETVL`` of
+8 to 16 directly ahead of far ops. The testbench and its cases are locked, so no case was added,
+and the gate assertions check the same claim in the existing runs.

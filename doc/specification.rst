@@ -312,8 +312,7 @@ insertion and skew limits:
   above);
 - a clock gate whose root buffer drives six loads or fewer drives them itself as an
   ICGx4 SLVT, which takes one buffer delay off the gated paths, the latest of the tree;
-- BUFx16f is kept to the trunk ahead of the gates;
-- the flip-flops become RVT once the tree is balanced.
+- BUFx16f is kept to the trunk ahead of the gates.
 
 The SRAM clock pins are taken off before the tree is built and then driven from their own
 buffers at a higher tree level, ahead of the registers that launch into them (80.5 to 97.2 ps
@@ -327,6 +326,139 @@ leaf clusters behind a clock gate can spread over 100 um, and such leaf nets bro
 clock-pin slew limit and moved hold after routing. Clock gates sit at each pipe's stage
 enables, each thread's accumulators and the macro interfaces. Registers on port paths are not
 gated.
+
+Clock gates in issue
+~~~~~~~~~~~~~~~~~~~~
+
+Most of the flip-flops that release 1.0 left on the free clock hold issue state that changes in
+a few percent of cycles. We put 508 of them behind six clock gates in ``vpu_issue``. Each gated
+block keeps its reset branch and hold multiplexers and only takes the gated clock, so a closed
+gate removes only edges at which the register would have kept its value. No port register is
+gated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - flip-flops
+     - enable
+   * - ``u_mask_gate``
+     - ``vl_q``, ``mask_q`` (two masks a thread), ``mask_left_q`` (two counters a thread)
+     - 20 + 128 + 40
+     - ``rst_n`` low, ``mask_valid``, any bit of ``mask_left_q``, or a staged ``SETVL``,
+       ``SETMASK`` or compare in any thread
+   * - ``g_score[t].u_write_gate``, one per thread
+     - ``wr_left_q[t]``, ``chain_ok_q[t]``, ``chain_load_q[t]``
+     - 4 x (40 + 8 + 8)
+     - any bit of ``wr_left_q[t]``, or a staged op of thread ``t`` that writes a vector register
+   * - ``u_far_gate``
+     - bits 30 to 16 of ``rtab_q[k]`` and 22 to 14 of ``wtab_q[k]`` in the four banks
+     - 60 + 36
+     - any of these bits, or a staged op with ``far_reach`` set
+
+Every enable term is a register output. Apart from the unit's reset, only ``mask_valid`` comes
+from outside issue (the ALU, about 100 um away). None is ``grant`` or ``take``, because the
+grant path already ends at the op-queue gate enables, the worst clock-gate enables of run 12
+(+69.3 ps at SS). A staged op may wait many cycles, so the enables are wider than the writes,
+but each covers every cycle in which one of its registers can change:
+
+- A grant changes these registers only through ``grant[t]`` and the class bits of ``st[t]``,
+  and ``grant[t]`` implies ``st_valid[t]``, so the staged term is set in the cycle of every such
+  grant.
+- The ALU writes a mask only with ``mask_valid``.
+- A counter that is not zero opens its own gate and counts down, and one at zero holds.
+- The tables shift down one bit a cycle and take in the granted slots, so the far part changes
+  only while one of its bits is set or far slots are granted.
+
+The far part is set by two localparams, ``FAR_READ = 16`` and ``FAR_WRITE = 14``, which give
+both the gated bits and the test for ``far_reach``. ``far_reach`` is a stage bit that the shared
+decoder sets when the op's last read slot is later than ``I+16`` or its last write slot later
+than ``I+14``. It forms both slots from the op's class, split and shared-bank bits at VL 16, so
+the bit covers the op whatever VL is in force at its grant. With one MAC lane only these
+reservations reach the far part:
+
+- reads of split strided and indexed stores (every fourth slot up to ``I+30``) and of the second
+  source of a shared-bank op (``I+17``);
+- writes of permutes (``I+13`` to ``I+20``), split strided loads, indexed loads, shared-bank
+  ops, and one-lane ``VMUL`` and ``VMULC`` (``I+8+2b``).
+
+Unit-stride loads write by ``I+13``, and a multiply-accumulate whose sources lie in different
+banks reads by ``I+16``. The workload's ``VLD``, ``VMACZ`` and ``VMACCZ`` are of these kinds, so
+they never open the far gate. With two lanes the reads end at ``I+9``, and ``FAR_READ`` could
+come down to 9.
+
+Both resets are synchronous, so a gated register resets only at an edge that its gate passes.
+``rst_n`` in issue is the unit's own copy from the reset tree.
+
+- The mask gate has a reset term, because 16 and 0xFFFF differ from the held values. Without
+  it, a ``SETMASK`` of 0x00FF followed by a one-cycle reset would keep 0x00FF.
+- The write gates have neither a reset nor a ``SETVL`` term. While a write gate is closed every
+  ``wr_left_q[t]`` is zero, so the counters need neither. The chain flags can then keep a stale
+  value through a reset or a ``SETVL`` while their counter is zero. A flag is read only while its
+  counter is not zero, and the grant that loads the counter writes the flag too.
+- The far gate has no reset term, because a closed far gate holds only zeros, its reset value.
+
+A term that changes no port would only add a mutant that no test can kill, which is why the
+write and far gates go without one. The six gates take ``scan_en`` on their test enable, so
+shift opens them all. After shift both resets are applied, the mask gate opens on ``rst_n`` and
+the others on any bit that is set. In the four-state check an unknown enable passes an unknown
+clock, which the simulator takes as an edge, so these registers reset with the rest. The four
+``far_reach`` flip-flops lengthen the scan chains.
+
+Issue checks its gates in simulation. For each gate, an assertion compares the value that the
+free clock would load with the present value in every cycle in which the enable is low, for
+every register behind the gate. The chain flags are left out in reset and ``SETVL`` cycles, as
+above. The assertions stand under ```ifndef SYNTHESIS``. Synthesis defines it and ignores
+assertions, as do the sign-off mutant and equivalence readers, so the assertions run in every
+bench run and change no netlist.
+
+Each enable is five or six levels deep (a 40-bit or 96-bit OR and the staged terms). The ICG
+needs 41 to 60 ps of setup at SS against 10 to 15 ps for a flip-flop, and its clock pin is
+reached ahead of the leaves that launch the enable. The mask gate's 188 flip-flops make eight
+leaves of 24, more than six, so it keeps a root buffer, and its own ``mask_left_q`` leaves are
+three cells (gate, root and leaf buffer) after its clock pin, about 60 + 3 x 45 = 195 ps. The
+write and far gates drive three and four leaves, so under the tree rules they drive them
+directly as ICGx4 SLVT, about 60 + 2 x 45 = 150 ps. That leaves about 1,015 ps of the period
+after the 40 ps uncertainty, against about 300 ps for six levels at the accumulate loop's rate
+(17 cells in about 800 ps, run 12).
+
+The far flip-flops also launch into the conflict check and the grant, which end at the op-queue
+gate enables (+69.3 ps from ``rtab_q[9]`` in run 12). A far bit clocked later than the free
+table by the whole 80 ps skew limit, at the same depth, fails by 10.7 ps. The rule is therefore
+that the far leaves are clocked no later than the free leaves of the tables. The tree builder
+does not enforce it, and the RTL only keeps the far enable shallow, with ``far_reach``
+registered in the stage. The slack of these paths at SS is read in the timing of the next full
+run. The write flip-flops reach only registers and their own gate, so they are not on this path.
+
+In a trial of these gates on the workload run, the gates were open in 0.5% (mask), 10 to 23%
+(write, by thread) and 0.5% (far) of cycles. At 1.0 to 1.14 uW per free flip-flop (run 14) less
+about 4 uW per gate, they save about 184, 174 and 92 uW, 0.45 mW at TT in all (an estimate), or
+3.7% of release 1.0's 12.15 mW of cell power. The leaf buffers that stop come on top. The six
+gates join the 117 in the tree, and insertion and skew at SS are read again against 350 and 80
+ps in the next full run.
+
+A fault that only widens an enable, such as an enable stuck at 1, leaves every port unchanged,
+so no test can kill it. Each gate adds two to four such operators to the control mutants, of
+which release 1.0's draw caught 18 of 20 against a bar of 14.
+
+On the gated RTL we ran the following.
+
+- The twelve bench runs pass with the assertions active, and the four-state check reads 0
+  unknown samples in 288.
+- ``signoff run --only mutants`` catches 30 of 30, and 19 of 20 in control logic. The survivor
+  is 106 (``u_rf.g_bank[0].write_valid_q`` stuck at 1), as in release 1.0.
+- Coverage reaches 99.8% of lines and branches. The one branch that no run reaches is the reset
+  of the far part, because no run resets issue while a far reservation is in flight.
+- Synthesis gives 46,545 cells, 123 clock gates and 9,309 flip-flops, against 46,770, 117 and
+  9,305 in run 13, with all 640 accumulator flip-flops under their names. Mapping alone moves the
+  count by a few hundred cells, and an earlier ordering of the same logic gave 46,894.
+- In copies of the RTL, the mask gate without its reset term fails all twelve runs, the far
+  gate without its staged term fails eleven on the assertion, and ``FAR_READ`` at 9 passes all
+  twelve.
+
+Tree insertion and skew with the new gates, the setup of the six enables, the slack from the
+far bits to the op-queue gates and the sign-off mutant draw come from the next full run.
 
 Power grid
 ----------

@@ -91,6 +91,10 @@ module vpu_issue #(
 
   localparam bit ONE_LANE = MAC_LANES == 1;
 
+  // Table bits from these up sit behind the far-reservation clock gate.
+  localparam int FAR_READ = 16;
+  localparam int FAR_WRITE = 14;
+
   typedef struct packed {
     logic illegal;
     logic setvl;
@@ -121,6 +125,7 @@ module vpu_issue #(
     logic        delay;
     logic        chainable;
     logic        chain_load;
+    logic        far_reach;         // slots in the gated part of a table at VL 16
     logic [3:0][31:2] read_slots;   // per bank
     logic [3:0][23:5] write_slots;
     logic [4:0]  wr_left;
@@ -418,6 +423,8 @@ module vpu_issue #(
   logic [31:2] slot1;
   logic [31:2] slot2;
   logic [23:5] slotw;
+  logic [4:0]  last_read_slot;
+  logic [4:0]  last_write_slot;
 
   always_comb begin
     dec = '0;
@@ -477,6 +484,13 @@ module vpu_issue #(
     end else begin
       dec.busy_left = r_last + 5'(info.first_write);
     end
+
+    // The far flag takes the last slots at VL 16 and not at the thread's VL, so that it covers
+    // the op whatever VL is in force at its grant.
+    last_read_slot = 5'd2 + (5'd7 << rate_shift) + 5'(info.shared);
+    last_write_slot = 5'(info.first_write) + ((info.cls.accwr ? 5'd0 : 5'd7) << info.wstep[0]);
+    dec.far_reach = ((info.cls.read1 || info.cls.read2) && last_read_slot > 5'(FAR_READ))
+                 || (info.cls.write && last_write_slot > 5'(FAR_WRITE));
   end
 
   // STAGE
@@ -787,8 +801,48 @@ module vpu_issue #(
   end
 
   // VECTOR LENGTH AND MASKS
+  // The mask, write and far gate enables are formed from registers and never from grant or
+  // take, because the grant path already ends at the op-queue gate enables.
+  logic [3:0][4:0]       vl_next;
+  logic [3:0][1:0][15:0] mask_next;
+  logic [3:0][1:0][4:0]  mask_left_next;
+  logic [3:0]            mask_staged;
+  logic                  mask_clock_enable;
+  logic                  mask_clk;
+
+  for (genvar t = 0; t < 4; t++) begin : g_mask_staged
+    assign mask_staged[t] = st_valid[t] && (st[t].cls.setvl || st[t].cls.setmask || st[t].cls.compare);
+  end
+
+  // The reset term is needed here because 16 and 0xFFFF differ from the held values.
+  assign mask_clock_enable = !rst_n || mask_valid || |mask_left_q || |mask_staged;
+
+  vpu_clock_gate u_mask_gate (
+    .clk         (clk),
+    .enable      (mask_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (mask_clk)
+  );
+
   // The ALU's mask write never meets a SETMASK of the same mask, which waits for it.
-  always_ff @(posedge clk) begin
+  always_comb begin
+    vl_next = vl_q;
+    mask_next = mask_q;
+    for (int t = 0; t < 4; t++) begin
+      if (grant[t] && st[t].cls.setvl) begin
+        vl_next[t] = {1'b0, head_op[t][3:0]} + 5'd1;
+      end
+      for (int m = 0; m < 2; m++) begin
+        if (grant[t] && st[t].cls.setmask && head_op[t][77] == 1'(m)) begin
+          mask_next[t][m] = head_op[t][15:0];
+        end else if (mask_valid && mask_thread == 2'(t) && mask_sel == 1'(m)) begin
+          mask_next[t][m] = mask_value;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge mask_clk) begin
     if (!rst_n) begin
       for (int t = 0; t < 4; t++) begin
         vl_q[t] <= 5'd16;
@@ -796,20 +850,19 @@ module vpu_issue #(
         mask_q[t][1] <= 16'hFFFF;
       end
     end else begin
-      for (int t = 0; t < 4; t++) begin
-        if (grant[t] && st[t].cls.setvl) begin
-          vl_q[t] <= {1'b0, head_op[t][3:0]} + 5'd1;
-        end
-        for (int m = 0; m < 2; m++) begin
-          if (grant[t] && st[t].cls.setmask && head_op[t][77] == 1'(m)) begin
-            mask_q[t][m] <= head_op[t][15:0];
-          end else if (mask_valid && mask_thread == 2'(t) && mask_sel == 1'(m)) begin
-            mask_q[t][m] <= mask_value;
-          end
-        end
-      end
+      vl_q <= vl_next;
+      mask_q <= mask_next;
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!mask_clock_enable) begin
+      assert (vl_next == vl_q && mask_next == mask_q && mask_left_next == mask_left_q)
+        else $error("mask gate closed while VL, a mask or a mask counter changes");
+    end
+  end
+`endif
 
   // SCOREBOARD UPDATE
   // Pending reads are kept per thread as one count and a flag per source register. A later
@@ -817,11 +870,20 @@ module vpu_issue #(
   // the last read of its destination without being forwarded to it. A SETVL clears the
   // chain flags, so a chained consumer always has its producer's VL.
   for (genvar t = 0; t < 4; t++) begin : g_score
-    logic [2:0] vd;
-    logic [2:0] vs1;
-    logic [2:0] vs2;
-    logic [4:0] reads_next;
-    logic [7:0] pending_next;
+    logic [2:0]      vd;
+    logic [2:0]      vs1;
+    logic [2:0]      vs2;
+    logic [4:0]      reads_next;
+    logic [7:0]      pending_next;
+    logic [7:0][4:0] wr_left_next;
+    logic [7:0]      chain_ok_next;
+    logic [7:0]      chain_load_next;
+    logic [7:0][4:0] thread_wr_left_q;
+    logic [7:0]      thread_chain_ok_q;
+    logic [7:0]      thread_chain_load_q;
+    logic [7:0]      write_busy;
+    logic            write_clock_enable;
+    logic            write_clk;
 
     assign vd = head_op[t][87:85];
     assign vs1 = head_op[t][84:82];
@@ -843,43 +905,100 @@ module vpu_issue #(
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        wr_left_q[t] <= '0;
-        chain_ok_q[t] <= '0;
-        chain_load_q[t] <= '0;
         reads_left_q[t] <= '0;
         read_pending_q[t] <= '0;
         acc_left_q[t] <= '0;
-        mask_left_q[t] <= '0;
       end else begin
         reads_left_q[t] <= reads_next;
         read_pending_q[t] <= pending_next;
-        for (int v = 0; v < 8; v++) begin
-          if (grant[t] && st[t].cls.write && vd == 3'(v)) begin
-            wr_left_q[t][v] <= st[t].wr_left;
-            chain_ok_q[t][v] <= st[t].chainable;
-            chain_load_q[t][v] <= st[t].chainable && st[t].chain_load;
-          end else begin
-            wr_left_q[t][v] <= count_down(wr_left_q[t][v]);
-            if (grant[t] && st[t].cls.setvl) begin
-              chain_ok_q[t][v] <= 1'b0;
-              chain_load_q[t][v] <= 1'b0;
-            end
-          end
-        end
         if (grant[t] && st[t].cls.accum) begin
           acc_left_q[t] <= st[t].acc_left;
         end else begin
           acc_left_q[t] <= count_down(acc_left_q[t]);
         end
-        for (int m = 0; m < 2; m++) begin
-          if (grant[t] && st[t].cls.compare && vd[0] == 1'(m)) begin
-            mask_left_q[t][m] <= st[t].mask_left;
-          end else begin
-            mask_left_q[t][m] <= count_down(mask_left_q[t][m]);
+      end
+    end
+
+    // mask counters
+    always_comb begin
+      for (int m = 0; m < 2; m++) begin
+        if (grant[t] && st[t].cls.compare && vd[0] == 1'(m)) begin
+          mask_left_next[t][m] = st[t].mask_left;
+        end else begin
+          mask_left_next[t][m] = count_down(mask_left_q[t][m]);
+        end
+      end
+    end
+
+    always_ff @(posedge mask_clk) begin
+      if (!rst_n) begin
+        mask_left_q[t] <= '0;
+      end else begin
+        mask_left_q[t] <= mask_left_next[t];
+      end
+    end
+
+    // write counters and chain flags
+    always_comb begin
+      for (int v = 0; v < 8; v++) begin
+        if (grant[t] && st[t].cls.write && vd == 3'(v)) begin
+          wr_left_next[v] = st[t].wr_left;
+          chain_ok_next[v] = st[t].chainable;
+          chain_load_next[v] = st[t].chainable && st[t].chain_load;
+        end else begin
+          wr_left_next[v] = count_down(wr_left_q[t][v]);
+          chain_ok_next[v] = chain_ok_q[t][v];
+          chain_load_next[v] = chain_load_q[t][v];
+          if (grant[t] && st[t].cls.setvl) begin
+            chain_ok_next[v] = 1'b0;
+            chain_load_next[v] = 1'b0;
           end
         end
       end
     end
+
+    for (genvar v = 0; v < 8; v++) begin : g_busy
+      assign write_busy[v] = wr_left_q[t][v] != 5'd0;
+    end
+
+    // The gate has no reset or SETVL term. While it is closed every write counter of the
+    // thread is zero, and a chain flag is read only while its counter is not, so a flag
+    // that misses a reset or a SETVL is rewritten by the next grant of its vd before use.
+    assign write_clock_enable = |write_busy || (st_valid[t] && st[t].cls.write);
+
+    vpu_clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (write_clock_enable),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      if (!rst_n) begin
+        thread_wr_left_q <= '0;
+        thread_chain_ok_q <= '0;
+        thread_chain_load_q <= '0;
+      end else begin
+        thread_wr_left_q <= wr_left_next;
+        thread_chain_ok_q <= chain_ok_next;
+        thread_chain_load_q <= chain_load_next;
+      end
+    end
+
+    assign wr_left_q[t] = thread_wr_left_q;
+    assign chain_ok_q[t] = thread_chain_ok_q;
+    assign chain_load_q[t] = thread_chain_load_q;
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk) begin
+      if (!write_clock_enable) begin
+        assert (wr_left_q[t] == (rst_n ? wr_left_next : '0)
+                && (!rst_n || (grant[t] && st[t].cls.setvl)
+                    || (chain_ok_next == chain_ok_q[t] && chain_load_next == chain_load_q[t])))
+          else $error("write gate of thread %0d closed while its scoreboard changes", t);
+      end
+    end
+`endif
   end
 
   // PIPE COUNTERS AND RETURN CREDITS
@@ -905,16 +1024,76 @@ module vpu_issue #(
 
   // RESERVATION TABLES
   // Bit k of a table marks the slot k cycles ahead, so the tables shift down every cycle.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rtab_q <= '0;
-      wtab_q <= '0;
-    end else begin
-      for (int k = 0; k < 4; k++) begin
-        rtab_q[k] <= {granted.read_slots[k][31], rtab_q[k][30:3] | granted.read_slots[k][30:3]};
-        wtab_q[k] <= {granted.write_slots[k][23], wtab_q[k][22:6] | granted.write_slots[k][22:6]};
+  // Only strided, indexed, permute, shared-bank and one-lane VMUL ops reach the far part.
+  logic [3:0][30:2] rtab_next;
+  logic [3:0][22:5] wtab_next;
+  logic [3:0]       far_staged;
+  logic             far_busy;
+  logic             far_clock_enable;
+  logic             far_clk;
+
+  for (genvar t = 0; t < 4; t++) begin : g_far_staged
+    assign far_staged[t] = st_valid[t] && st[t].far_reach;
+  end
+
+  always_comb begin
+    far_busy = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      far_busy = far_busy || |rtab_q[k][30:FAR_READ] || |wtab_q[k][22:FAR_WRITE];
+    end
+  end
+
+  // No reset term, because a closed gate holds an all-zero far part, its reset value.
+  assign far_clock_enable = far_busy || |far_staged;
+
+  vpu_clock_gate u_far_gate (
+    .clk         (clk),
+    .enable      (far_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (far_clk)
+  );
+
+  for (genvar k = 0; k < 4; k++) begin : g_table
+    logic [FAR_READ - 1:2]  read_near_q;
+    logic [30:FAR_READ]     read_far_q;
+    logic [FAR_WRITE - 1:5] write_near_q;
+    logic [22:FAR_WRITE]    write_far_q;
+
+    assign rtab_next[k] = {granted.read_slots[k][31], rtab_q[k][30:3] | granted.read_slots[k][30:3]};
+    assign wtab_next[k] = {granted.write_slots[k][23], wtab_q[k][22:6] | granted.write_slots[k][22:6]};
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_near_q <= '0;
+        write_near_q <= '0;
+      end else begin
+        read_near_q <= rtab_next[k][FAR_READ - 1:2];
+        write_near_q <= wtab_next[k][FAR_WRITE - 1:5];
       end
     end
+
+    always_ff @(posedge far_clk) begin
+      if (!rst_n) begin
+        read_far_q <= '0;
+        write_far_q <= '0;
+      end else begin
+        read_far_q <= rtab_next[k][30:FAR_READ];
+        write_far_q <= wtab_next[k][22:FAR_WRITE];
+      end
+    end
+
+    assign rtab_q[k] = {read_far_q, read_near_q};
+    assign wtab_q[k] = {write_far_q, write_near_q};
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk) begin
+      if (!far_clock_enable) begin
+        assert (read_far_q == (rst_n ? rtab_next[k][30:FAR_READ] : '0)
+                && write_far_q == (rst_n ? wtab_next[k][22:FAR_WRITE] : '0))
+          else $error("far gate closed while bank %0d's far reservations change", k);
+      end
+    end
+`endif
   end
 
   // ISSUE RECORD
