@@ -153,3 +153,12 @@ Hold, overflow and DRC are not measured before global routing and the clock tree
      - 0
      - 7,716
      - ``13-release.rst``
+   * - 14
+     - new clock tree and RVT flip-flops on run 13's placement, through signoff; trial
+     - +11.9
+     - 0
+     - +7.5 at FF
+     - 0
+     - 0
+     - 7,459
+     - ``14-power-trials.rst``

@@ -17,7 +17,9 @@ clean clone of commit `dac7c22`, with the locked copy beside it, ran through onc
 a report called for (`RUN` registered in the issue unit, commit `2060cc8`), and the outline is
 fixed at 163.688 x 130.950 um. Run 13 repeated run 12 at the same commit on the machine that
 replaced run 12's, figure for figure, and `signoff run --release` on run 13's databases gave
-SIGNOFF PASS: that is release 1.0.
+SIGNOFF PASS: that is release 1.0. Main has moved on towards release 1.1 (lower power at the
+same outline and clock, see Release 1.1): its clock tree and the clock gates in issue have not
+yet been through a clean run, so main is not signed off.
 
 ## Targets and results
 
@@ -151,6 +153,40 @@ runs `signoff` and the project's checks; on eight threads it took 2 h 41 min in 
 3 h 50 min on run 13's slower machine. `signoff run signoff/vpu.toml --release` then judges the
 result.
 
+## Release 1.1, in progress
+
+Release 1.1 must lower the power that the design controls (`power_mw` less `macro_power_mw`,
+on the unchanged workload at TT) to 10.3 mW at most and `clock_power_mw` to 3.5 mW at most, and
+keep every target above at the same outline and clock, with setup at SS at least +25 ps. The
+testbench and its cases are locked for this work, and `macros/` is unchanged against `v1.0`.
+Release 1.0's 58.71 mW are 46.56 mW of SRAM models and the specification's SRAM power, and
+12.15 mW of placed cells, 4.70 mW of them the clock network (`runs/14-power-trials.rst`).
+
+| target | limit | release 1.0 (run 13) | run 14 (trial) |
+|---|---|---|---|
+| power the design controls | 10.3 mW | 12.15 mW | 10.51 mW, missed |
+| clock network power | 3.5 mW | 4.70 mW | 3.10 mW |
+| `power_mw` (estimate) | | 58.71 mW | 57.07 mW |
+| `clk` insertion and skew at SS | 350 ps, 80 ps | 333.6 and 61.4 ps | 350.3 ps, missed, and 78.1 ps |
+| setup at SS | +25 ps | +69.0 ps | +11.9 ps, missed |
+| hold at FF | 0 ps | +4.9 ps | +7.5 ps |
+
+Run 14 is a trial of the first attempt, a clock tree built for power, on run 13's placement
+(commit `3502be5`, not a clean run). It met the clock target and cut the tree from 2,503 to
+1,054 cells, but missed the cell-power target by 0.21 mW and the insertion limit by 0.3 ps, and
+its RVT flip-flops cost the setup target. Since then `6997a53` keeps the flip-flops LVT and
+`4c65086` puts 508 free-running flip-flops of the issue unit behind six clock gates, reviewed
+first (R19 to R23) and passing the bench, mutants (30 of 30, 19 of 20 in control) and coverage
+(99.8% of lines and branches). Open before the clean run that would make release 1.1:
+
+- the tree's insertion: the balance targets the tree stage's arrivals, and the full global
+  route then slows the larger leaves of the free tree by up to 34 ps;
+- the issue clock gates' tree, enable timing and power, and the slack from the far
+  reservation bits to the op-queue gates (R20), which only a full run shows;
+- the coverage of the far reservations' reset branch, which no locked bench run reaches;
+- the chain lengths and flip-flop count in the integration notes, which the four new stage
+  bits change (9,309 flip-flops after synthesis).
+
 ## Test command
 
 ```
@@ -182,6 +218,8 @@ Other targets:
 | `make picture`, `picture-final`, `congestion` | the pictures of the placed and of the routed database, registers in their unit's colour, and the congestion map from the global router's own gcell grid |
 | `make timing-classes CLASSES_STAGE=...` | setup endpoints by class at SS and hold buffers by the path they repair |
 | `make port-margins` | worst setup at SS and hold at FF through each port group, after `signoff` |
+| `make power-table` | the workload's power from the last `signoff` run by cell class, unit and threshold flavour, and the flip-flops behind each clock gate with its open fraction |
+| `make clock-tree-cells TREE_STAGE=...` | the clock tree's buffers, gates and dummy loads of a stage by level, role and cell |
 
 The project's own checks, each failing when it cannot run and seen to fail on a bad input:
 scan flush through every chain (`checks/scan_flush.py`), four-state outputs after each reset
