@@ -379,3 +379,9 @@ Not run or not checked
   run 13's. ``make handoff`` passed inside ``make signoff``.
 - The tree trials' clock power is an OpenSTA estimate at the tree stage, not a signoff figure.
 - No full run has used the issue clock gates: their tree, enable timing and power are open.
+
+After run 14, trial p took the committed tree with leaves of 20 within 25 um (as in trial g)
+to global route on run 13's placement: 209.6 to 331.4 ps before the balance, 284.3 to 332.0 ps
+after 249 balance buffers, and 272.5 to 359.5 ps at global route, with setup WNS +70.5 ps and
+hold WNS -3.8 ps there. Smaller leaves took 8.5 ps off the latest arrival but left an 87 ps
+spread, so they are no fix for the skew and insertion on their own.
