@@ -113,6 +113,7 @@ set hold_margin 5                       ;# ps at every corner
 set routed_hold_margin 12               ;# ps, on the final global route
 set routed_slew_margin 20               ;# percent of the slew limit kept free at global route
 set routed_cap_margin 10                ;# percent of the capacitance limit kept free at global route
+set eco_setup_margin 35                 ;# ps of setup slack at SS that the routed-database repair aims for: the +25 ps target and 10 ps for the rerouted nets
 set power_recovery_select 80.0          ;# ps of setup slack at SS on every pin of an SLVT cell, at least, for its swap to LVT
 set power_recovery_floor 50.0           ;# ps of setup slack at SS that a swap may not take an endpoint under
 set power_recovery_hold_floor 3.0       ;# ps of hold slack that a swap may not take an endpoint under
