@@ -183,3 +183,13 @@ Hold, overflow and DRC are not measured before global routing and the clock tree
      - 0
      - 7,400
      - ``16-release.rst``
+   * - 17
+     - clean clone of ``ce8c9b4`` on a new machine, ``make signoff RECORD=1``: SIGNOFF PASS,
+       every project check passed; setup under the +25 ps target, so not the release
+     - +17.6
+     - 0
+     - +5.8 at FF
+     - 0
+     - 0
+     - 7,407
+     - ``17-clean-run.rst``

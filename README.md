@@ -195,9 +195,18 @@ sign-off, passed every check but `record`, which compares with release 1.0's fig
 | routed cell area | | 7,715.9 um2 | 7,400.3 um2 |
 
 Port budgets, IR drop (1.51%), load to chain and MAC busy are met as well, and every project
-check passed on run 16's databases. Open before release 1.1:
+check passed on run 16's databases.
 
-- a clean run of main from `584dc83` on (run 17), then `make port-margins`, `signoff run --release`,
+Run 17 (`runs/17-clean-run.rst`) is `make signoff RECORD=1` in a clean clone of `ce8c9b4`, on
+the machine that replaced run 16's. It ended with status 0 after 1 h 30 min: SIGNOFF PASS (28
+passed), every project check passed, 9.19 mW controlled by the design, 2.63 mW of clock power,
+hold +5.8 ps at FF and `clk` 310.2 and 55.9 ps of insertion and skew. Its global route differed
+from run 16's, and setup at SS came out at +17.6 ps, under the +25 ps target, on 33 endpoints
+that all start at `u_lsu.hold_wanted_q`, whose routed slack the ECO stage did not repair
+because it was positive. Commit `6e11fb6` makes the ECO's setup repair aim for 35 ps. Run 17 is
+therefore not the release. Open before release 1.1:
+
+- a clean run of `6e11fb6` or later (run 18), then `make port-margins`, `signoff run --release`,
   the record with `runs/signoff.csv` renewed, the hand-off views and the integration notes'
   figures from that run, and the tag;
 - the hand-off constraints, rebuilt on run 16's database but not yet from a clean run: run 16's,
