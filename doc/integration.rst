@@ -284,7 +284,14 @@ insertion figures below are those a modem should balance against.
 Hand-off views
 --------------
 
-The block is handed off as the views below, written from the final database. The GDS holds the
+The block is handed off as the views below, written from the final database. The constraints
+are written for each mode and corner, each in a session of its own after that corner's SPEF,
+because the ports' budgets count from the mean clock arrival at the registers, which differs
+between corners; the ``shift`` files refer their ports to the register that ``func`` uses at the
+same corner. A plain OpenSTA read of the ``shift`` constraints leaves the registers behind the
+clock gates untimed: with ``scan_en`` held at 1, OpenSTA passes no rising edge through an ASAP7
+clock gate whose SE pin is 1, so those registers have no clock there. ``signoff`` times them, and
+the ``shift`` hold figure under `Figures`_ is its figure. The GDS holds the
 SRAM macros as empty cells, because the kit has no layout for them. The last column gives the tool
 that reads each view back, and what it found in run 12 (the same as in runs 09, 10 and 13).
 
@@ -309,11 +316,11 @@ that reads each view back, and what it found in run 12 (the same as in runs 09, 
    * - netlist
      - scan-stitched, with the chain and order files
      - OpenSTA, with each SPEF and SDC
-   * - SDC for ``func``
-     - stand-alone constraints
-     - OpenSTA: setup and hold equal the flow's own on the final database at SS and FF
-   * - SDC for ``shift``
-     - stand-alone constraints
+   * - SDC for ``func`` at SS and at FF (``vpu_func_slow.sdc``, ``vpu_func_fast.sdc``)
+     - stand-alone constraints, one file a corner
+     - OpenSTA, one session a corner: setup and hold equal the flow's own on the final database
+   * - SDC for ``shift`` at SS and at FF (``vpu_shift_slow.sdc``, ``vpu_shift_fast.sdc``)
+     - stand-alone constraints, one file a corner
      - OpenSTA: as for ``func``
    * - SPEF at SS
      - parasitics of the routed block
