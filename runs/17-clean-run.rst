@@ -129,8 +129,10 @@ Not run or not checked
 
 - ``signoff run --release``, ``make port-margins``, ``make picture-final`` and ``make
   congestion`` were not run on run 17: it misses the setup target and is not the release run.
-- The hand-off views were written and read back inside ``make signoff`` (status 0); their
-  figures are not copied here.
+- The hand-off views were written and read back inside ``make signoff`` (status 0), each
+  constraints file in a session of its own: ``func`` +17.6/+25.8 ps at SS and +351.9/+5.8 ps at
+  FF, ``shift`` +7,610.8/+25.8 ps at SS and +7,780.9/+5.8 ps at FF (setup/hold), each equal in
+  the read-back; the hold figures equal ``signoff``'s at both corners and in both modes.
 - Why the global route differs from run 16's on the same inputs was not traced. The tool
   versions of run 16's machine were not recorded beside its run, so a version change cannot be
   told from a difference of the machine.
