@@ -124,6 +124,21 @@ Commit ``6e11fb6`` makes the ECO stage's setup repair aim for 35 ps at SS
 (``eco_setup_margin``): the +25 ps target and 10 ps for the nets that the ECO reroutes. Run 18 is
 the clean run of that commit.
 
+Run 18: stopped by the machine's memory
+---------------------------------------
+
+Run 18 is ``make signoff RECORD=1`` in a clean clone of ``6e11fb6``, started at 16:40 on twelve
+threads. Beside it, a trial of the new ECO stage on run 17's routed database ran on three
+threads. Run 18's global route again differed from run 17's on the same inputs and thread count
+(120 balance buffers out, 48,723 cells, setup +26.2 ps and hold +11.7 ps at global route), so the
+global route does not repeat exactly even on one machine. Its routed database read setup +56.6
+ps at SS and hold -3.2 ps at FF, extracted, and the power recovery made 4,060 SLVT cells LVT
+after taking 120 back (setup +55.3 ps). In the ECO's detailed route, at 21.0 GB, the kernel
+stopped it (make status 2, exit 137 of the stage, after 51 min 40 s): the trial's own detailed
+route held 23.7 GB at the time, and the two together passed the machine's 48 GB. Run 18 decides
+nothing about the flow; the trial is reported below. Run 19, a clean clone of ``a3154eb`` (the
+flow of ``6e11fb6``), started at 17:36 with nothing beside it.
+
 Not run or not checked
 ----------------------
 

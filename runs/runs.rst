@@ -193,3 +193,13 @@ Hold, overflow and DRC are not measured before global routing and the clock tree
      - 0
      - 7,407
      - ``17-clean-run.rst``
+   * - 18
+     - clean clone of ``6e11fb6`` (ECO setup repair to 35 ps); stopped by the kernel in the ECO's
+       detailed route, out of memory beside a trial
+     - +56.6 routed, before the ECO
+     - 0
+     - -3.2 at FF, before the ECO
+     - 0
+     - 0
+     - not read
+     - ``17-clean-run.rst``
