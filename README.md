@@ -204,9 +204,11 @@ hold +5.8 ps at FF and `clk` 310.2 and 55.9 ps of insertion and skew. Its global
 from run 16's, and setup at SS came out at +17.6 ps, under the +25 ps target, on 33 endpoints
 that all start at `u_lsu.hold_wanted_q`, whose routed slack the ECO stage did not repair
 because it was positive. Commit `6e11fb6` makes the ECO's setup repair aim for 35 ps. Run 17 is
-therefore not the release. Open before release 1.1:
+therefore not the release. Run 18, the clean run of `6e11fb6`, was stopped by the kernel in the
+ECO's detailed route, out of memory beside a trial; run 19, of `a3154eb`, started at 17:36 with
+nothing beside it. Open before release 1.1:
 
-- a clean run of `6e11fb6` or later (run 18), then `make port-margins`, `signoff run --release`,
+- a clean run of `6e11fb6` or later that completes (run 19), then `make port-margins`, `signoff run --release`,
   the record with `runs/signoff.csv` renewed, the hand-off views and the integration notes'
   figures from that run, and the tag;
 - the hand-off constraints, rebuilt on run 16's database but not yet from a clean run: run 16's,
