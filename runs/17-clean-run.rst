@@ -139,8 +139,21 @@ route held 23.7 GB at the time, and the two together passed the machine's 48 GB.
 nothing about the flow; the trial is reported below. Run 19, a clean clone of ``a3154eb`` (the
 flow of ``6e11fb6``), started at 17:36 with nothing beside it.
 
+The trial ran ``6e11fb6``'s ECO stage on run 17's routed database, three threads. The setup
+repair found the 33 endpoints under 35 ps, made 3 cells of the ``hold_wanted_q`` buffer chain a
+faster threshold flavour, and left +58.6 ps as the worst setup at SS before the reroute, on
+``u_alu.res_data[0]``; hold repair added 42 buffers. The detailed route ended with 0 violations,
+and the stage saved its database, but then stopped on its own guard (FLW-0117): 162 nets were
+rerouted, 84 touched by the ECO, 4 split pin connections, 74 over changed cells, and 8 others
+that the ECO had not taken off. Run 17's own ECO (42 cells, no setup repair) had rerouted no
+others. The router moves neighbours when it clears violations, so a routed database of run 19
+may meet the same guard; whether the guard should then stop the stage, or list such nets and
+let the extracted timing judge them, is open.
+
 Not run or not checked
 ----------------------
+
+- The trial's saved ECO database was not extracted or timed after its reroute.
 
 - ``signoff run --release``, ``make port-margins``, ``make picture-final`` and ``make
   congestion`` were not run on run 17: it misses the setup target and is not the release run.

@@ -208,6 +208,10 @@ therefore not the release. Run 18, the clean run of `6e11fb6`, was stopped by th
 ECO's detailed route, out of memory beside a trial; run 19, of `a3154eb`, started at 17:36 with
 nothing beside it. Open before release 1.1:
 
+- the ECO stage's guard against rerouted nets that it did not take off (FLW-0117): a trial of
+  `6e11fb6`'s ECO on run 17's routed database repaired setup to +58.6 ps before the reroute,
+  routed with 0 violations and then stopped on 8 such nets (`runs/17-clean-run.rst`); run 19
+  may meet it too;
 - a clean run of `6e11fb6` or later that completes (run 19), then `make port-margins`, `signoff run --release`,
   the record with `runs/signoff.csv` renewed, the hand-off views and the integration notes'
   figures from that run, and the tag;
