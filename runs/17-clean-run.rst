@@ -164,3 +164,7 @@ Not run or not checked
 - Why the global route differs from run 16's on the same inputs was not traced. The tool
   versions of run 16's machine were not recorded beside its run, so a version change cannot be
   told from a difference of the machine.
+- Run 19 was still running when this record was last written: its global route repeated run 18's
+  (120 balance buffers out, setup +26.2 ps), its routed database read setup +56.6 ps at SS, and
+  its ECO stage ended with setup +55.3 ps at SS and hold +4.0 ps at FF, extracted, rerouting 0
+  nets that it had not taken off. Its signoff verdict is not recorded here.
