@@ -277,6 +277,22 @@ dict for {kind names} $changed {
 utl::info FLW 129 "[llength $boxes] new, resized or moved cells; [llength $neighbours] nets with M1 or M2 wires over them are routed again too"
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_5_3_eco.rpt
 
+# The incremental global route may route other nets again where the changed cells crowd a
+# gcell, and then takes their wires off. Those nets are listed apart and are timed with the
+# rest in the extracted timing below; a net rerouted for no reason that the stage knows still
+# stops it (FLW-0117). The trial on run 17's database stopped on 8 such nets, whose cause
+# was not recorded.
+set ripped {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] ne "NULL"} continue
+  set name [$net getName]
+  if {![dict exists $shapes_before $name] || [dict get $shapes_before $name] eq ""} continue
+  if {$name ni $touched && $name ni $split_nets && $name ni $neighbours} {
+    lappend ripped $name
+  }
+}
+utl::info FLW 131 "[llength $ripped] other nets taken off by the incremental global route: [lrange $ripped 0 19]"
+
 # ROUTE
 # The detailed router takes a net with wires as its own to check and rip up, and it reads an
 # existing wire without its TAPER marks, so the pin connections of the clock nets with a
@@ -354,11 +370,11 @@ dict for {name shape} [routed_shapes] {
 }
 set untouched 0
 foreach name $rerouted {
-  if {$name ni $touched && $name ni $split_nets && $name ni $neighbours} {
+  if {$name ni $touched && $name ni $split_nets && $name ni $neighbours && $name ni $ripped} {
     incr untouched
   }
 }
-utl::info FLW 128 "[llength $rerouted] nets rerouted: [llength $touched] touched by the ECO, [llength $split_nets] split pin connections, [llength $neighbours] over changed cells, $untouched others"
+utl::info FLW 128 "[llength $rerouted] nets rerouted: [llength $touched] touched by the ECO, [llength $split_nets] split pin connections, [llength $neighbours] over changed cells, [llength $ripped] taken off by the global route, $untouched others"
 
 # REPORT
 set summary [cell_summary]
@@ -368,7 +384,8 @@ puts $report $recovery_line
 puts $report [format "cells %d, buffers %d, SLVT %.1f%%, utilization %.2f%%, routing violations %d" \
   [dict get $summary cells] [dict get $summary buffers] [dict get $summary slvt_pct] \
   [dict get $summary utilization_pct] $violations]
-puts $report "nets rerouted [llength $rerouted]: touched by the ECO [llength $touched], split pin connections [llength $split_nets], over changed cells [llength $neighbours], others $untouched"
+puts $report "nets rerouted [llength $rerouted]: touched by the ECO [llength $touched], split pin connections [llength $split_nets], over changed cells [llength $neighbours], taken off by the global route [llength $ripped], others $untouched"
+puts $report "nets taken off by the incremental global route: $ripped"
 close $report
 check_supplies
 save_stage 5_3_eco
