@@ -167,4 +167,6 @@ Not run or not checked
 - Run 19 was still running when this record was last written: its global route repeated run 18's
   (120 balance buffers out, setup +26.2 ps), its routed database read setup +56.6 ps at SS, and
   its ECO stage ended with setup +55.3 ps at SS and hold +4.0 ps at FF, extracted, rerouting 0
-  nets that it had not taken off. Its signoff verdict is not recorded here.
+  nets that it had not taken off. Its signoff verdict is not recorded here. It was stopped during its
+  hand-off steps, and its build folder was lost with the machine; run 19 has no verdict
+  (``runs/20-release.rst``).

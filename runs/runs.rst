@@ -203,3 +203,23 @@ Hold, overflow and DRC are not measured before global routing and the clock tree
      - 0
      - not read
      - ``17-clean-run.rst``
+   * - 19
+     - clean clone of ``a3154eb``; reached the final stage and the hand-off steps, stopped before its
+       verdict, build folder lost with the machine
+     - +55.3 after the ECO
+     - 0
+     - +4.0 at FF, after the ECO
+     - 0
+     - 0
+     - not read
+     - ``20-release.rst``
+   * - 20
+     - clean clone of ``98b84c3``, ``make signoff RECORD=1``: SIGNOFF PASS, every project check
+       passed, every target of release 1.1 met; ``signoff run --release`` on its databases
+     - +54.1
+     - 0
+     - +3.6 at FF
+     - 0
+     - 0
+     - 7,400
+     - ``20-release.rst``
