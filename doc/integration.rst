@@ -156,33 +156,40 @@ The power estimate under `Figures`_ is taken at TT and 800 MHz on the testbench'
 workload, four threads running complex FIR and correlation kernels. Its activity comes from a
 simulation without cell delays, so glitch power is left out.
 
-Most of the figure is not the block's own logic. Of release 1.0's 58.71 mW (run 13), 46.56 mW
+Most of the figure is not the block's own logic. Of release 1.1's 55.73 mW (run 20), 46.56 mW
 are the eight SRAM macros: 26.56 mW from their typical-only Liberty views and 20.00 mW that the
 specification adds for their arrays (2.0 mW for each register-file bank and 3.0 mW for each data
 bank). The modem should budget the SRAMs from their real views in its place. The cells that the
-block places take the other 12.15 mW:
+block places take the other 9.17 mW (release 1.0, run 13: 12.15 mW of 58.71 mW):
 
 .. list-table::
    :header-rows: 1
 
    * - part
      - cells
-     - mW at TT
+     - mW at TT, release 1.1 (run 20)
+     - mW at TT, release 1.0 (run 13)
    * - clock tree buffers, dummy loads and clock gates
-     - 2,526
+     - 1,016
+     - 2.63
      - 4.70
    * - flip-flops
-     - 9,305
+     - 9,309
+     - 2.74
      - 3.23
    * - logic and inverters
-     - 33,878
+     - 33,649
+     - 2.89
      - 3.22
    * - other buffers (placement, hold and port buffers)
-     - 5,100
+     - 4,676
+     - 0.91
      - 1.01
 
-Leakage of the standard cells is 0.20 mW at TT, 0.16 mW of it in SLVT cells. The table is
-written by ``make power-table`` from a signoff run.
+Leakage of the standard cells is 0.08 mW at TT, 0.044 mW of it in the 1,131 SLVT cells (release
+1.0: 0.20 and 0.16 mW). 8,174 of the 9,309 flip-flops sit behind 123 clock gates, whose clocks
+are open for 9.0% of the workload's edges on average. The table is written by ``make
+power-table`` from a signoff run.
 
 The specification gives the block a static drop of at most 2.5% per rail, and that is the
 block's share of the chip's budget. The sign-off analysis takes ideal supplies at the block's
@@ -213,9 +220,9 @@ registered, so no arc of the timing model passes through a macro.
 Figures
 -------
 
-Run 12, the signed-off run, passed ``signoff`` and every project check. Run 13 repeated it at
-the same commit, figure for figure, and passed the release bars: it is release 1.0. The
-insertion figures below are those a modem should balance against.
+Run 20, the signed-off run of release 1.1, passed ``signoff`` and every project check, and its
+databases passed the release bars. The insertion figures below are those a modem should balance
+against. Release 1.0's figures are those of runs 12 and 13.
 
 .. list-table::
    :header-rows: 1
@@ -225,61 +232,61 @@ insertion figures below are those a modem should balance against.
      - limit
      - run
    * - ``clk`` insertion and skew at SS (project check, SPEF read back)
-     - 333.6 ps and 61.4 ps
+     - 309.4 ps and 60.4 ps
      - 350 ps and 80 ps
-     - run 12
+     - run 20
    * - ``clk`` insertion and skew at FF (project check, SPEF read back)
-     - 231.1 ps and 46.9 ps
+     - 212.3 ps and 41.5 ps
      - reported only
-     - run 12
+     - run 20
    * - ``s_axi_aclk`` insertion and skew at SS and FF (project check, SPEF read back)
-     - 284.4 and 1.9 ps at SS, 188.4 and 1.9 ps at FF
+     - 305.5 and 4.2 ps at SS, 205.9 and 3.7 ps at FF
      - 350 ps and 80 ps at SS
-     - run 12
+     - run 20
    * - mean ``clk`` arrival at the registers, SS, TT and FF (signoff)
-     - 284.8, 226.6 and 196.3 ps
+     - 267.5, 211.6 and 182.2 ps
      - reported only
-     - run 12
+     - run 20
    * - mean ``s_axi_aclk`` arrival at the registers, SS, TT and FF (signoff)
-     - 266.8, 208.4 and 176.6 ps
+     - 285.9, 225.4 and 192.8 ps
      - reported only
-     - run 12
+     - run 20
    * - largest offset of a ``clk`` port register from the mean arrival, SS
-     - 16.1 ps
+     - 23.0 ps
      - 62.5 ps
-     - run 12
+     - run 20
    * - worst setup at SS through the west, north and AXI ports
-     - +125.1, +130.3 and +1,127.7 ps
+     - +184.6, +139.5 and +1,111.6 ps
      - 0 ps
-     - run 12
+     - run 20
    * - worst hold at FF through the west, north and AXI ports
-     - +24.7, +19.9 and +12.0 ps
+     - +15.5, +9.0 and +12.6 ps
      - 0 ps
-     - run 12
+     - run 20
    * - setup at SS, ``func``
-     - +69.0 ps
+     - +54.1 ps
      - 0 ps
-     - run 12
+     - run 20
    * - hold at FF, ``func`` and ``shift``
-     - +4.9 ps
+     - +3.6 ps
      - 0 ps
-     - run 12
+     - run 20
    * - scan flip-flops in 8 chains
-     - 9,305
+     - 9,309
      -
-     - run 12
+     - run 20
    * - chain lengths
-     - 1,318 on chains 0 to 5, 1,316 on chain 6, 81 on chain 7
+     - 1,319 on chains 0 to 5, 1,314 on chain 6, 81 on chain 7
      -
-     - run 12
+     - run 20
    * - power at TT and 800 MHz, sustained workload (estimate)
-     - 58.71 mW
+     - 55.73 mW, 9.17 mW of it in the placed cells
      -
-     - run 12
+     - run 20
    * - static drop on ``VDD`` and ``VSS`` (estimate)
-     - 1.52% and 1.49%, at register-file bank 1
+     - 1.51% and 1.49%, at register-file bank 1
      - 2.5%
-     - run 12
+     - run 20
 
 Hand-off views
 --------------
@@ -293,7 +300,7 @@ clock gates untimed: with ``scan_en`` held at 1, OpenSTA passes no rising edge t
 clock gate whose SE pin is 1, so those registers have no clock there. ``signoff`` times them, and
 the ``shift`` hold figure under `Figures`_ is its figure. The GDS holds the
 SRAM macros as empty cells, because the kit has no layout for them. The last column gives the tool
-that reads each view back, and what it found in run 12 (the same as in runs 09, 10 and 13).
+that reads each view back, and what it found in run 20 (the same as in runs 09, 10, 12 and 13).
 
 .. list-table::
    :header-rows: 1

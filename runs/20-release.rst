@@ -103,12 +103,13 @@ SRAM views are typical only, and the activity is the workload's, simulated witho
      - 2.63
 
 By change: the tree built for power took out the dummy loads (0.46 mW) and 626 tree buffers
-(1.64 mW), and the six new clock gates cost 0.04 mW; the flip-flops fell by 0.49 mW, most of it
-the 508 issue-unit flip-flops now behind those gates; the power recovery on the routed database
-left 1,131 SLVT cells (2.3%) where run 13 had 8,004 (15.8%), so SLVT leakage fell from 0.163 to
-0.044 mW, and logic and other buffers together from 4.23 to 3.80 mW. 8,174 of the 9,309
-flip-flops (87.8%) sit behind the 123 gates, open for 9.0% of edges on average; 1,135 see every
-edge. Standard-cell leakage is 0.08 mW at TT (LVT 0.035, RVT 0.003, SLVT 0.044 mW).
+(1.64 mW), and the six new clock gates cost 0.04 mW; the flip-flops fell by 0.49 mW, against the
+specification's estimate of 0.45 mW for the 508 issue-unit flip-flops now behind those gates;
+the power recovery on the routed database left 1,131 SLVT cells (2.3%) where run 13 had 8,004
+(15.8%), so SLVT leakage fell from 0.163 to 0.044 mW, and logic and other buffers together from
+4.23 to 3.80 mW. 8,174 of the 9,309 flip-flops (87.8%) sit behind the 123 gates, open for 9.0%
+of edges on average; 1,135 see every edge. Standard-cell leakage is 0.08 mW at TT (LVT 0.035,
+RVT 0.003, SLVT 0.044 mW).
 
 The clock trees on the final database (``make clock-tree-cells``): 1,017 cells for both
 clocks, of them 58 BUFx16f (57 in ``clk``'s trunk and above its gates), 123 clock gates and 624
@@ -227,8 +228,15 @@ FF is +3.6 ps, on a scan input into a gated crossbar register that a plain OpenS
 Release
 -------
 
-``signoff run signoff/vpu.toml --release -j 12`` on run 20's databases was running when this record was
-first written; its verdict follows in a later commit of this record.
+``signoff run signoff/vpu.toml --release -j 12`` in the clone, on run 20's databases, after
+``make port-margins``, ``make power-table``, ``make picture-final`` and ``make clock-tree-cells``
+(the signoff folder was copied aside first), ended with status 0 after 16 min 44 s::
+
+    SIGNOFF PASS vpu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``record`` passed 16 of 16 items: ``runs/signoff.csv`` as renewed by run 20 agrees with the
+run. That is release 1.1, commit ``98b84c3``. The repository carries no tags, so the release is
+named by its commit.
 
 .. image:: 20-release.png
 

@@ -8,61 +8,66 @@ load-store unit on an 8 KB data memory that the fabric fills and drains. The reg
 holds eight vectors per thread in four 64x64 two-port macros, and the data memory is four
 256x64 macros. An AXI4-Lite port at 400 MHz holds the control and performance registers.
 
-![Routed block of run 12, registers coloured by unit](runs/12-release.png)
+![Routed block of run 20, registers coloured by unit](runs/20-release.png)
 
-The block is signed off against its specification by run 12: `make signoff RECORD=1` from a
-clean clone of commit `dac7c22`, with the locked copy beside it, ran through once in 2 h 41 min,
-`signoff` gave SIGNOFF PASS (28 checks passed), every project check passed, and
-`signoff/pending` is empty. The RTL is frozen from commit `988dc6a`, with one later change that
-a report called for (`RUN` registered in the issue unit, commit `2060cc8`), and the outline is
-fixed at 163.688 x 130.950 um. Run 13 repeated run 12 at the same commit on the machine that
-replaced run 12's, figure for figure, and `signoff run --release` on run 13's databases gave
-SIGNOFF PASS: that is release 1.0. Main has moved on towards release 1.1 (lower power at the
-same outline and clock, see Release 1.1): run 16, a clean run of its flow, met every power and
-timing target on its databases but stopped at the hand-off read-back, so main is not signed
-off.
+Release 1.1 is the current release: commit `98b84c3`, signed off by run 20, a `make signoff
+RECORD=1` from a clean clone with the locked copy beside it, which ran through once in 1 h 25
+min to SIGNOFF PASS (28 checks passed) with every project check passing and `signoff/pending`
+empty; `signoff run --release` on its databases gave SIGNOFF PASS as well (see Release 1.1). It
+lowers the power that the design controls from 12.15 to 9.17 mW and the clock network's from
+4.70 to 2.63 mW at TT on the unchanged workload (estimates), at release 1.0's outline of
+163.688 x 130.950 um and clock, with every target of release 1.0 still met. Release 1.0, commit
+`dac7c22`, signed off by runs 12 and 13, stays buildable from its commit (see Release 1.0). The
+RTL is frozen from commit `988dc6a`, with two later changes: `RUN` registered in the issue unit
+(`2060cc8`), which a report called for, and six clock gates in the issue unit for release 1.1
+(`4c65086`), reviewed first (design review rows R19 to R23).
 
 ## Targets and results
 
-Figures are from run 12 (`runs/12-release.rst`), the `make signoff RECORD=1` run of commit
-`dac7c22` from a clean clone, timed by `signoff` with extracted parasitics, unless the row
-names another run. The SRAM macros have typical-only views, so paths through them, power and
-IR drop are estimates.
+Figures are from run 20 (`runs/20-release.rst`), the `make signoff RECORD=1` run of commit
+`98b84c3` from a clean clone, timed by `signoff` with extracted parasitics, unless the row
+names another run; the last column gives release 1.0's figure (run 12, repeated by run 13). The
+SRAM macros have typical-only views, so paths through them, power and IR drop are estimates.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns | setup WNS +69.0 ps | 12 |
-| hold at FF | 0 ps | +4.9 ps; TT +16.9 ps, SS +32.2 ps | 12 |
-| AXI clock, synchronous to the core clock | 2.5 ns | met in the same run | 12 |
-| scan shift | 100 MHz | setup +7.38 ns; hold as in `func` | 12 |
-| insertion delay, skew at SS | 350 ps, 80 ps | `clk` 333.6 ps and 61.4 ps, `s_axi_aclk` 284.4 ps and 1.9 ps (project check, SPEF read back; run 10: `clk` 373.8 and 93.2 ps) | 12 |
-| port-register offset of `clk` from the mean | 62.5 ps | 16.1 ps at SS | 12 |
-| west port budget (op input, scalar return, `rst_n`) | 500 ps | worst setup +125.1 ps, hold +24.7 ps | 12 |
-| north port budget (fill, drain) | 625 ps | worst setup +130.3 ps, hold +19.9 ps | 12 |
-| AXI port budget | 1,000 ps | worst setup +1,127.7 ps, hold +12.0 ps | 12 |
-| outline, width to height | 1.25:1 | 1.2500, die 163.688 x 130.950 um (21,435 um2), frozen | 12 |
-| starting utilization | 53% | 52.74% (project check 52.67%) | 12 |
-| signal layers | M1 to M7 | routed on M2 to M7, 0 DRC, LVS and routing checks pass | 12 |
-| static IR drop per rail | 2.5% | 1.52% (estimate) | 12 |
-| SLVT share of cells | 28% | 15.75% | 12 |
-| clock-pin slew at TT | 60 ps | 49.6 ps | 12 |
-| data slew | 320 ps (Liberty) | 278.3 ps at SS, on a logic pin | 12 |
-| accumulate loop at SS, one cycle | 0 ps | +394.7 ps (SPEF read back), 17 cells deep, 640 registers with their RTL names in the RTL, the synthesized netlist and the final database | 12 |
-| MAC busy share, sustained four-thread workload | 85% | 100.0% | bench `+test=workload`, run 12 |
-| load to chain, no bank conflict | 8 cycles | 6 cycles | bench `+test=chain`, run 12 |
-| planned size | 51,000 cells | 46,762 after synthesis, 50,809 placed | 12 |
-| power at TT, sustained workload | | 58.71 mW (estimate) | 12 |
+| target | limit | measured | run | release 1.0 |
+|---|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns | setup WNS +54.1 ps (release 1.1 target: +25 ps) | 20 | +69.0 ps |
+| hold at FF | 0 ps | +3.6 ps; TT +12.4 ps, SS +20.4 ps | 20 | +4.9 ps |
+| AXI clock, synchronous to the core clock | 2.5 ns | met in the same run | 20 | met |
+| scan shift | 100 MHz | setup +7.44 ns; hold as in `func` | 20 | +7.38 ns |
+| insertion delay, skew at SS | 350 ps, 80 ps | `clk` 309.4 ps and 60.4 ps, `s_axi_aclk` 305.5 ps and 4.2 ps (project check, SPEF read back) | 20 | 333.6 and 61.4 ps, 284.4 and 1.9 ps |
+| port-register offset of `clk` from the mean | 62.5 ps | 23.0 ps at SS | 20 | 16.1 ps |
+| west port budget (op input, scalar return, `rst_n`) | 500 ps | worst setup +184.6 ps, hold +15.5 ps (`make port-margins`) | 20 | +125.1 and +24.7 ps |
+| north port budget (fill, drain) | 625 ps | worst setup +139.5 ps, hold +9.0 ps | 20 | +130.3 and +19.9 ps |
+| AXI port budget | 1,000 ps | worst setup +1,111.6 ps, hold +12.6 ps | 20 | +1,127.7 and +12.0 ps |
+| outline, width to height | 1.25:1 | 1.2500, die 163.688 x 130.950 um (21,435 um2), frozen | 20 | the same |
+| starting utilization | 53% | 52.63% (project check) | 20 | 52.67% |
+| signal layers | M1 to M7 | routed on M2 to M7, 0 DRC, LVS and routing checks pass | 20 | the same |
+| static IR drop per rail | 2.5% | 1.51% (estimate) | 20 | 1.52% |
+| SLVT share of cells | 28% | 2.32% | 20 | 15.75% |
+| clock-pin slew at TT | 60 ps | 41.8 ps | 20 | 49.6 ps |
+| data slew | 320 ps (Liberty) | 291.9 ps at FF, 290.6 ps at SS, on a logic pin | 20 | 278.3 ps at SS |
+| accumulate loop at SS, one cycle | 0 ps | +227.2 ps (SPEF read back), 18 cells deep, 640 registers with their RTL names in the RTL, the synthesized netlist and the final database | 20 | +394.7 ps, 17 cells |
+| MAC busy share, sustained four-thread workload | 85% | 100.0% | bench `+test=workload`, run 20 | 100.0% |
+| load to chain, no bank conflict | 8 cycles | 6 cycles | bench `+test=chain`, run 20 | 6 cycles |
+| planned size | 51,000 cells | 46,537 after synthesis, 48,650 routed | 20 | 46,762 and 50,809 |
+| power the design controls at TT, workload (`power_mw` less `macro_power_mw`) | 10.3 mW (release 1.1) | 9.17 mW (estimate) | 20 | 12.15 mW |
+| clock network power at TT, workload (`clock_power_mw`) | 3.5 mW (release 1.1) | 2.63 mW (estimate) | 20 | 4.70 mW |
+| power at TT, sustained workload (`power_mw`) | | 55.73 mW (estimate), 46.56 mW of it the SRAM models and the specification's SRAM power | 20 | 58.71 mW |
 
 ## Status
+
+The lists were written for release 1.0 (runs 12 and 13); where a figure has moved, release
+1.1's run 20 is named beside it.
 
 Closed:
 
 - specification, interface, microarchitecture and integration notes, design review table (R1
-  to R18);
+  to R23; R19 to R23 for the issue unit's clock gates of release 1.1);
 - Python reference model with limit tests, and generated bench cases;
 - RTL of every unit with unit benches, and the top-level testbench, whose twelve runs pass,
-  with mutants (30 of 30, and 18 of 20 in control logic) and coverage (100% of lines and
-  branches), both in CI; the `axi` test now checks when a `RUN` write reaches issue;
+  with mutants (30 of 30, and 18 of 20 in control logic; run 20: 30 of 30 and 19 of 20) and
+  coverage (100% of lines and branches; run 20: 99.78% and 99.81%, see Open), both in CI; the `axi` test now checks when a `RUN` write reaches issue;
 - constraints for `func` and `shift`, including the 30 ps clock-pin skew between `clk` and
   `s_axi_aclk` that the modem must hold;
 - setup at SS: the `RUN` path that set run 07's worst path is gone; the worst endpoints are now
@@ -99,32 +104,53 @@ Closed:
   `record` wrote `runs/signoff.csv` from that run. Run 13, the same run of the same commit on
   a new machine, gave the same verdict and the same `runs/signoff.csv`, byte for byte;
 - release 1.0: `signoff run --release` on run 13 gave SIGNOFF PASS, 29 checks passed (see
-  Release 1.0).
+  Release 1.0);
+- release 1.1, power recovery at the same outline and clock: the clock tree built for power,
+  six clock gates in the issue unit and the SLVT-to-LVT recovery on the routed database; run 20,
+  a clean run, gave SIGNOFF PASS with every project check passing and every target met, with
+  9.17 mW controlled by the design and 2.63 mW of clock power (estimates), and `signoff run
+  --release` on it gave SIGNOFF PASS (see Release 1.1).
 
 Open:
 
 - the port-register offset has no designed margin: four attempts at clocking the port
   registers on purpose were worse than the tree builder's own result (run 08 record), and the
-  16.1 ps of run 12 follow the tree;
+  16.1 ps of run 12 and the 23.0 ps of run 20 follow the tree;
 - the SRAM clock buffers are still hung by tree level, not by arrival, so the SRAM-input hold
   depends on the tree (649 hold buffers in run 09, 45 in run 10, 1 in run 12);
 - the clock-pin slew rose from 32.1 ps (run 10) to 49.6 ps (run 12), 10.4 ps under its limit,
-  on a flip-flop of the crossbar's scalar group; the tree stage does not yet bound it;
+  on a flip-flop of the crossbar's scalar group, and is 41.8 ps in run 20; the tree stage does
+  not bound it;
 - the clock balance leaves nodes up to one balance step (about 24 ps) early, and a full global
   route moved some tree groups by up to 30 ps against the stage's incremental routes (run 11
-  record): that sets most of the 61.4 ps of skew;
+  record): that sets most of the 61.4 ps of skew (60.4 ps in run 20);
 - two control-logic mutants survive, a register-file write enable and a read enable stuck at
   1; both leave every port output unchanged (see the run 07 record). `signoff` simulates each
   mutant as one flat netlist written by Yosys, in which the bench can watch only the ports, so
   a bench check on register-file accesses cannot reach them; `signoff run --only mutants` at
-  commit `e3bb844` drew the same two survivors (30 of 30, 18 of 20 in control logic);
+  commit `e3bb844` drew the same two survivors (30 of 30, 18 of 20 in control logic). Runs 16,
+  17 and 20 drew one survivor, 106, a register-file bank's `write_valid_q` stuck at 1 (19 of
+  20);
+- the far reservations' reset branch of the issue unit (`rtl/vpu_issue.sv`, line 1076), added
+  with release 1.1's clock gates, is not reached by the locked bench (99.78% of lines and
+  99.81% of branches in run 20), and the bench may not change in this release;
+- the global route is not the same on every machine: runs 16 and 20 took one route, runs 17 to
+  19 another on the same inputs, with setup at global route +30.6 ps against +6.3 and +26.2 ps;
+  the ECO stage now repairs setup to 35 ps on the routed database, but the cause was not traced;
+- the ECO stage's setup repair to 35 ps and its class of nets taken off by the incremental
+  global route (`98b84c3`) have run in no completed clean run: run 20 needed no ECO. The trial on run 17's database stopped on 8 rerouted nets before that class existed;
+- the clock latency pass's resize step has run only in a trial (a 322 ps limit on run 14's
+  database); runs 16 and 20 needed only balance buffers out;
+- a plain OpenSTA read of the `shift` hand-off constraints leaves the registers behind the
+  clock gates untimed (the integration notes, Hand-off views); `signoff` times them;
 - `OPS` and `STALLS` count their event one cycle late; the interface document now states it;
 - the wire-decoding loops of the ECO stage repeat one pattern twice (`duplicates`), kept as
   they are since runs 10 and 12 ran them.
 
 ## Release 1.0
 
-Release 1.0 is built from commit `dac7c22`, tagged `v1.0`. Runs 12 and 13 signed it off: each
+Release 1.0 is built from commit `dac7c22` (the repository carries no tags, so releases are
+named by their commits). Runs 12 and 13 signed it off: each
 was `make signoff RECORD=1` in a clean clone of that commit, with the locked copy beside it,
 started once and not restarted, to SIGNOFF PASS with every project check passing and
 `signoff/pending` empty. Run 13, on the machine that replaced run 12's, repeated run 12 figure
@@ -145,7 +171,7 @@ To rebuild it, with the tools below, and the locked copy of the limits beside th
 `lock`:
 
 ```
-git checkout v1.0
+git checkout dac7c22
 make signoff
 ```
 
@@ -154,82 +180,81 @@ runs `signoff` and the project's checks; on eight threads it took 2 h 41 min in 
 3 h 50 min on run 13's slower machine. `signoff run signoff/vpu.toml --release` then judges the
 result.
 
-## Release 1.1, in progress
+## Release 1.1
 
-Release 1.1 must lower the power that the design controls (`power_mw` less `macro_power_mw`,
-on the unchanged workload at TT) to 10.3 mW at most and `clock_power_mw` to 3.5 mW at most, and
-keep every target above at the same outline and clock, with setup at SS at least +25 ps. The
-testbench and its cases are locked for this work, and `macros/` is unchanged against release
-1.0's commit `dac7c22`. Release 1.0's 58.71 mW are 46.56 mW of SRAM models and the
-specification's SRAM power, and 12.15 mW of placed cells, 4.70 mW of them the clock network
-(`runs/14-power-trials.rst`).
+Release 1.1 is built from commit `98b84c3`. It lowers the power that the design controls
+(`power_mw` less `macro_power_mw`, on the unchanged workload at TT) and the clock network's
+power, at release 1.0's outline and clock, with every target of release 1.0 still met and
+setup at SS at least +25 ps. The testbench and its cases are locked and unchanged, and
+`macros/` is unchanged against release 1.0 (`git diff dac7c22 98b84c3 -- macros/` is empty), so
+the power recovered comes from the design, not from its models.
 
-Three attempts went into the flow, each with its trial first:
+Run 20 (`runs/20-release.rst`) signed it off: `make signoff RECORD=1` in a clean clone of
+`98b84c3`, with the locked copy beside it, started once and not restarted, ran through in 1 h
+25 min on twelve threads to
 
-1. the clock tree built for power (`3502be5`): leaves of 24 flip-flops, no dummy loads, gates
-   that drive their leaves, BUFx16f only ahead of the gates, and on the final global route a
-   pass that takes balance buffers out or sizes tree cells up until every flip-flop arrives by
-   335 ps at SS (`0cd263a`);
+    SIGNOFF PASS vpu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with every project check passing and `signoff/pending` empty; `record` renewed
+`runs/signoff.csv`. `make port-margins` then gave the port figures of the targets table, and
+`signoff run signoff/vpu.toml --release -j 12` on run 20's databases gave:
+
+    SIGNOFF PASS vpu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+in 16 min 44 s; the release bars judged `record` too, and `runs/signoff.csv` agreed with the
+run in all 16 items.
+
+What changed against release 1.0, each change judged in a trial first (`runs/14-power-trials.rst`,
+`runs/16-release.rst`):
+
+1. the clock tree built for power (`3502be5`, `0cd263a`): leaves of up to 24 flip-flops, no
+   dummy loads, gates that drive their leaves, BUFx16f only ahead of the gates, and on the final
+   global route a pass that takes balance buffers out, or sizes tree cells up, until every
+   flip-flop arrives by 335 ps at SS. Tree buffers went from 1,519 cells and 4.17 mW to 893 and
+   2.53 mW, and the 890 dummy loads (0.46 mW) are gone;
 2. six clock gates on 508 free-running flip-flops of the issue unit (`4c65086`), reviewed first
-   (R19 to R23);
+   (design review R19 to R23): the flip-flops went from 3.23 to 2.74 mW in all, against the
+   specification's estimate of 0.45 mW for the 508 gated ones, and the gates from 0.06 to 0.10
+   mW;
 3. power recovery on the routed database (`bc80393`): SLVT cells with 80 ps of setup slack made
-   LVT, taken back on any endpoint under 50 ps of setup or 3 ps of hold slack.
+   LVT, taken back on any endpoint under 50 ps of setup or 3 ps of hold slack. The SLVT share
+   went from 15.75% to 2.32%, SLVT leakage from 0.163 to 0.044 mW, and logic with other buffers
+   from 4.23 to 3.80 mW;
+4. flow changes for a repeatable sign-off: the hand-off figures and constraints are taken one
+   session per mode and corner (`9ae1e51`, `50cd5a9`, `584dc83`), the ECO stage repairs setup to
+   35 ps at SS (`6e11fb6`), and it lists apart the nets that the incremental global route takes
+   off (`98b84c3`).
 
-Run 16 (`runs/16-release.rst`) is `make signoff RECORD=1` in a clean clone of `bc80393`. It
-stopped after 2 h 34 min at the hand-off read-back, which found the flow's fast-corner setup,
-taken with both corners loaded, 1.3 ps off a stand-alone read of the views; commit `9ae1e51`
-takes the flow's figures from one session a corner. `signoff run` on run 16's databases, not a
-sign-off, passed every check but `record`, which compares with release 1.0's figures:
+What it gained (estimates, since the SRAM views are typical only):
 
-| target | limit | release 1.0 (run 13) | run 16 |
+| figure | target | release 1.0 (run 13) | release 1.1 (run 20) |
 |---|---|---|---|
-| power the design controls (estimate) | 10.3 mW | 12.15 mW | 9.17 mW |
-| clock network power (estimate) | 3.5 mW | 4.70 mW | 2.63 mW |
-| `power_mw` (estimate) | | 58.71 mW | 55.73 mW |
+| power the design controls, TT, workload | 10.3 mW | 12.15 mW | 9.17 mW, 24.5% less |
+| `clock_power_mw` | 3.5 mW | 4.70 mW | 2.63 mW, 44% less |
+| `power_mw` | | 58.71 mW | 55.73 mW, 5.1% less |
 | setup at SS | +25 ps | +69.0 ps | +54.1 ps |
 | hold at FF | 0 ps | +4.9 ps | +3.6 ps |
-| `clk` insertion and skew at SS | 350 ps, 80 ps | 333.6 and 61.4 ps | 309.4 and 60.4 ps |
-| SLVT share | 28% | 15.75% | 2.32% |
-| accumulate loop at SS | 0 ps | +394.7 ps | +227.2 ps |
-| cells after synthesis, placement, routing | | 46,762, 50,809 placed | 46,537, 46,119, 48,650 |
+| cells after synthesis, the tree, routing | | 46,762, 49,789, 50,809 | 46,537, 47,924, 48,650 |
 | routed cell area | | 7,715.9 um2 | 7,400.3 um2 |
 
-Port budgets, IR drop (1.51%), load to chain and MAC busy are met as well, and every project
-check passed on run 16's databases.
+For the four copies in the modem, that is 11.9 mW less at TT on the workload (estimate). The
+other targets are in the targets table above, all met. What is closed and open is listed under
+Status; no target is missed. The far reservations' reset branch, added with the issue unit's
+gates, is not reached by the locked bench (99.78% of lines and 99.81% of branches).
 
-Run 17 (`runs/17-clean-run.rst`) is `make signoff RECORD=1` in a clean clone of `ce8c9b4`, on
-the machine that replaced run 16's. It ended with status 0 after 1 h 30 min: SIGNOFF PASS (28
-passed), every project check passed, 9.19 mW controlled by the design, 2.63 mW of clock power,
-hold +5.8 ps at FF and `clk` 310.2 and 55.9 ps of insertion and skew. Its global route differed
-from run 16's, and setup at SS came out at +17.6 ps, under the +25 ps target, on 33 endpoints
-that all start at `u_lsu.hold_wanted_q`, whose routed slack the ECO stage did not repair
-because it was positive. Commit `6e11fb6` makes the ECO's setup repair aim for 35 ps. Run 17 is
-therefore not the release. Run 18, the clean run of `6e11fb6`, was stopped by the kernel in the
-ECO's detailed route, out of memory beside a trial; run 19, of `a3154eb`, started at 17:36 with
-nothing beside it. Open before release 1.1:
+To rebuild it, with the tools below, and the locked copy of the limits beside the checkout for
+`lock`:
 
-- the ECO stage's guard against rerouted nets that it did not take off (FLW-0117): a trial of
-  `6e11fb6`'s ECO on run 17's routed database repaired setup to +58.6 ps before the reroute,
-  routed with 0 violations and then stopped on 8 such nets (`runs/17-clean-run.rst`); run 19
-  may meet it too;
-- a clean run of `6e11fb6` or later that completes (run 19), then `make port-margins`, `signoff run --release`,
-  the record with `runs/signoff.csv` renewed, the hand-off views and the integration notes'
-  figures from that run, and the tag;
-- the hand-off constraints, rebuilt on run 16's database but not yet from a clean run: run 16's,
-  one file a mode resolved before the SPEF, read -3.1 ps of hold in `shift` at FF where
-  `signoff` reads +3.6 ps. They are now written for each mode and corner after that corner's
-  SPEF (`50cd5a9`), and `shift` refers its ports to `func`'s register (`584dc83`), since OpenSTA
-  passes no rising edge through a clock gate whose SE is held at 1 and so drops the gated
-  registers from the mean in `shift`. On run 16's build `make handoff` then reads `func` equal to
-  `signoff` at both corners (hold +20.4 and +3.6 ps) and `shift` +20.4 and +6.3 ps; a plain
-  OpenSTA read of `shift` still leaves the gated registers untimed, which the integration notes
-  must say;
-- the integration notes' hand-off table, which still lists one constraints file a mode (release
-  1.0's views);
-- the coverage of the far reservations' reset branch, which no locked bench run reaches
-  (99.78% of lines and 99.81% of branches on run 16);
-- the latency pass's resize step has only been exercised in a trial (a 322 ps limit on run
-  14's database); run 16 and its trial needed only balance buffers out.
+```
+git checkout 98b84c3
+make signoff RECORD=1 NUM_CORES=12 SIGNOFF_CORES=12
+make port-margins
+signoff run signoff/vpu.toml --release -j 12
+```
+
+On this machine (15 cores, 48 GB) `make signoff` took 1 h 25 min with a peak of 21.9 GB; run
+nothing else that routes beside it, since the ECO's detailed route alone can take over 20 GB.
+Commits after `98b84c3` change only records and documents, unless their messages say otherwise.
 
 ## Test command
 
