@@ -25,9 +25,11 @@ utl::info FLW 100 $before_line
 source [file dirname [info script]]/power_recovery.tcl
 
 # A clean routed database goes through unchanged, since every detailed route costs about as
-# much as the first.
+# much as the first. Setup counts as missed under the repair's own aim (eco_setup_margin), not
+# under 0, or a routed database with setup under the aim and no other miss would go through
+# unrepaired (runs 17 to 19 went into the repair on hold misses).
 set misses [list \
-  setup [expr {[sta::worst_slack_cmd max] < 0}] \
+  setup [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $eco_setup_margin}] \
   hold [expr {[sta::worst_slack_cmd min] < 0}] \
   slew [sta::max_slew_violation_count] \
   capacitance [sta::max_capacitance_violation_count]]
@@ -37,7 +39,7 @@ if {[dict get $misses setup] == 0 && [dict get $misses hold] == 0 && [dict get $
   set report [open $flow_dir/reports/5_3_eco.txt w]
   puts $report $before_line
   puts $report $recovery_line
-  puts $report "no setup, hold, slew or capacitance misses, so the routed database keeps its wires as they are"
+  puts $report "no setup (under $eco_setup_margin ps), hold, slew or capacitance misses, so the routed database keeps its wires as they are"
   close $report
   save_stage 5_3_eco
   exit

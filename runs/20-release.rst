@@ -260,6 +260,26 @@ Run 19, the clean run of ``a3154eb`` (``runs/17-clean-run.rst``), reached the fi
 the hand-off steps, and was stopped there before its verdict; its build folder was lost with
 the machine. It decides nothing.
 
+Trials of the ECO's setup repair after the release
+--------------------------------------------------
+
+The ECO stage of ``98b84c3`` sends a routed database into its repair only on a miss, and
+counted setup as missed only below 0, so a database with setup between 0 and the 35 ps aim and
+no other miss would go through unrepaired. Runs 17 to 19 went into the repair on hold misses.
+A later commit counts setup under the aim as a miss. To see the repair act, the stage of that
+commit ran on a copy of run 20's routed database with the aim raised to 60 ps (outside the
+repository, eight threads). The power recovery repeated run 20's (4,103 SLVT cells made LVT,
+86 back, +54.1 ps), the stage found 3 endpoints under 60 ps, and ``repair_timing -setup``
+stopped with::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place2922/Y' and net 'net2922' at grid (143925, 111435): found route to 1 pins, expected 6
+
+A second trial with ``-skip_buffering -skip_gate_cloning`` stopped on the same net. The
+database holds 32 guides for ``net2922`` and its wire; 57 of 48,406 signal nets have no guide.
+Why the incremental global route builds no tree to its loads was not traced, so on a routed
+database whose setup needs the repair, the stage can stop there. Neither trial reached the
+detailed route, so the guard's new class is still unexercised.
+
 Not run or not checked
 ----------------------
 

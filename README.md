@@ -139,6 +139,13 @@ Open:
   the ECO stage now repairs setup to 35 ps on the routed database, but the cause was not traced;
 - the ECO stage's setup repair to 35 ps and its class of nets taken off by the incremental
   global route (`98b84c3`) have run in no completed clean run: run 20 needed no ECO. The trial on run 17's database stopped on 8 rerouted nets before that class existed;
+- after release 1.1, `flow/eco.tcl` counts setup under the ECO's aim of 35 ps as a miss
+  (before, only negative setup sent a database into the repair). Trials of it on run 20's
+  routed database, with the aim raised to 60 ps to make it act, stopped in `repair_timing
+  -setup` with RSZ-0074 (no global-route tree to the 6 loads of `net2922`, whose 32 guides
+  are in the database), also with rebuffering and cloning turned off; the cause was not
+  traced, so the setup repair on a routed database can stop the stage where it must act
+  (`runs/20-release.rst`);
 - the clock latency pass's resize step has run only in a trial (a 322 ps limit on run 14's
   database); runs 16 and 20 needed only balance buffers out;
 - a plain OpenSTA read of the `shift` hand-off constraints leaves the registers behind the
@@ -164,8 +171,7 @@ The release bars judged `record` too: `runs/signoff.csv` agreed with the run in 
 What is closed and what is open is listed under Status: every target of the table above is
 met, and the open items are margins and methods, none of them a miss. The figures that rest
 on the SRAM macros' typical-only views (paths through the macros, power and IR drop) are
-estimates. Commits after `dac7c22` change only records and documents, unless their messages
-say otherwise.
+estimates. Commits after `dac7c22` up to `98b84c3` are the work of release 1.1 (below).
 
 To rebuild it, with the tools below, and the locked copy of the limits beside the checkout for
 `lock`:
