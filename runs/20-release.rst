@@ -289,3 +289,6 @@ Not run or not checked
   routed database).
 - Why runs 16 and 20 take one global route and runs 17 to 19 another on the same inputs was not
   traced.
+- Release 1.0's cell count after placement (``3_4_placed``) is not in its run records, so the
+  cells table sets synthesis, the tree and routing beside run 20's, and run 20's 46,119 placed
+  cells stand alone.
