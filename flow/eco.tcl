@@ -147,7 +147,11 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+# On the routed database the setup repair only sizes and swaps cells. Its buffer removal reads
+# a tree from the incremental global route, which does not reach every load of a routed net:
+# trials on run 20's database stopped there with RSZ-0074 (place2922, 6 loads), with buffering
+# and cloning off as well, and passed with buffer removal off too (runs/20-release.rst).
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 set fixed {}
 dict for {name master} $masters_before {

@@ -276,17 +276,37 @@ stopped with::
 
 A second trial with ``-skip_buffering -skip_gate_cloning`` stopped on the same net. The
 database holds 32 guides for ``net2922`` and its wire; 57 of 48,406 signal nets have no guide.
-Why the incremental global route builds no tree to its loads was not traced, so on a routed
-database whose setup needs the repair, the stage can stop there. Neither trial reached the
-detailed route, so the guard's new class is still unexercised.
+Why the incremental global route builds no tree to its loads was not traced. A third trial, with
+the layer adjustments of the global-route stage and ``pin_access`` before the incremental route,
+and no option, stopped on the same net. A fourth, with those and the three options below,
+passed the repair, but its detailed route took every wire as its own and the stage stopped on
+its own check (FLW-0110, 49,338 fixed wires changed), probably because ``pin_access`` loads the
+router's copy of the design before the stage marks the kept wires fixed; those two additions
+were not kept.
+
+With buffer removal off as well as buffering and cloning (``-skip_buffering -skip_gate_cloning
+-skip_buffer_removal``, which a later commit makes the stage's setting), the fifth trial, 8
+threads, passed in 26 min 44 s with a peak of 25.8 GB: the setup repair swapped the threshold
+flavour of 2 cells (``place2922`` and ``_43550_``), the hold repair added 5 buffers, and the
+detailed route ended with 0 violations. The stage's report::
+
+    cells 48655, buffers 5574, SLVT 2.3%, utilization 54.10%, routing violations 0
+    nets rerouted 29: touched by the ECO 10, split pin connections 5, over changed cells 9, taken off by the global route 5, others 0
+    nets taken off by the incremental global route: _13386_ _13389_ _13390_ net2922 net2923
+    5_3_eco extracted: setup WNS 66.9 ps, TNS 0.0 ps at the slow corner, hold WNS 5.3 ps, TNS 0.0 ps at the fast corner, slew violations 0, capacitance violations 0
+
+The incremental global route took off the wires of the resized cells' nets (``net2922`` and
+``net2923`` around ``place2922``) and of three more, so the class that ``98b84c3`` lists apart
+is now seen with members; without it, FLW-0117 would have stopped this trial on 5 nets. The
+trial's database was not taken through the final stage or ``signoff``.
 
 Not run or not checked
 ----------------------
 
 - ``make congestion`` was not run on run 20; global routing ended with 0 overflow (the routing
   check of ``signoff`` passed).
-- The ECO stage's setup repair and the guard's new class were not exercised (no miss on the
-  routed database).
+- Run 20's own ECO stage exercised neither the setup repair nor the guard's new class (no miss on
+  the routed database); the trials above did, on a copy of its database, after the release.
 - Why runs 16 and 20 take one global route and runs 17 to 19 another on the same inputs was not
   traced.
 - Release 1.0's cell count after placement (``3_4_placed``) is not in its run records, so the

@@ -140,11 +140,12 @@ Open:
 - the ECO stage's setup repair to 35 ps and its class of nets taken off by the incremental
   global route (`98b84c3`) have run in no completed clean run: run 20 needed no ECO. The trial on run 17's database stopped on 8 rerouted nets before that class existed;
 - after release 1.1, `flow/eco.tcl` counts setup under the ECO's aim of 35 ps as a miss
-  (before, only negative setup sent a database into the repair). Trials of it on run 20's
-  routed database, with the aim raised to 60 ps to make it act, stopped in `repair_timing
-  -setup` with RSZ-0074 (no global-route tree to the 6 loads of `net2922`, whose 32 guides
-  are in the database), also with rebuffering and cloning turned off; the cause was not
-  traced, so the setup repair on a routed database can stop the stage where it must act
+  (before, only negative setup sent a database into the repair), and its setup repair only
+  sizes and swaps cells: with buffer removal allowed it stopped on run 20's routed database
+  with RSZ-0074. A trial of the stage on a copy of run 20's routed database, with the aim raised
+  to 60 ps to make it act, then passed: 2 VT swaps and 5 hold buffers, 0 routing violations, 29
+  nets rerouted (5 of them taken off by the incremental global route, 0 others), setup +66.9
+  ps and hold +5.3 ps extracted. No clean run has used these changes yet
   (`runs/20-release.rst`);
 - the clock latency pass's resize step has run only in a trial (a 322 ps limit on run 14's
   database); runs 16 and 20 needed only balance buffers out;
