@@ -282,7 +282,10 @@ Commit `71fc840` had taken 1,150 s. On the slower machine of run 13, whose detai
 took 1.65 times run 12's, commit `b08d5d8` passed the same way, alone on the machine, in 1,487 s
 (24.8 minutes), over the aim; the mutants (1,289 s) set the time there too. `make ci` itself
 (not `.ci/run`, so without its installs) passed at commit `b74999f` in a clean clone with an
-empty `HOME`, alone on the machine, in 1,362 s (22.7 minutes); the mutants took 1,172 s.
+empty `HOME`, alone on the machine, in 1,362 s (22.7 minutes); the mutants took 1,172 s. On the 15-core
+machine of run 20, `bash .ci/run` with an empty `HOME` in a clean clone of commit `ab8c2fb`, with
+the locked copy beside it and nothing else running, passed in 806 s (13.4 minutes); the mutants
+set the time there too.
 
 Other targets:
 
