@@ -519,6 +519,126 @@ after shift, so both resets are applied before functional operation.
 
 The block is flat, so timing across a hierarchy of hardened partitions does not apply.
 
+Spare cells
+-----------
+
+The block ships in four copies, so a functional fix found after the base layers are made must
+go in by metal only. We keep spare gates and flip-flops in the base layers for that: a fix takes
+the nearest free spares, and only wires and vias change.
+
+A fix in this block is most likely a counter, an enable, a select or one more register bit in
+issue, the control registers or the load-store unit. Each cluster holds the gates that such a
+fix is built from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 10 10 44
+
+   * - kind
+     - cell
+     - a cluster
+     - block
+     - used for
+   * - inverter
+     - ``INVx2_ASAP7_75t_L``
+     - 2
+     - 148
+     - polarity, an XNOR from the XOR, the select of the mux
+   * - buffer
+     - ``BUFx2_ASAP7_75t_L``
+     - 1
+     - 74
+     - a new wire longer than a gate can drive
+   * - nand
+     - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - 148
+     - enables and decodes, a wider AND with the inverters
+   * - nor
+     - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - 148
+     - enables and decodes, a wider OR with the inverters
+   * - xor
+     - ``XOR2xp5_ASAP7_75t_L``
+     - 1
+     - 74
+     - a counter bit, a compare
+   * - mux
+     - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - 74
+     - a two-input mux, with an inverter on the select
+   * - flop
+     - ``SDFHx1_ASAP7_75t_L``
+     - 1
+     - 74
+     - a register bit
+   * - tie
+     - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - 74
+     - holds the cluster's inputs low
+
+Every spare is LVT. A metal-only fix cannot change a cell's threshold, since each flavour has
+its own implant layer, so the spares must be as fast as the logic they join, which is LVT after
+power recovery. SLVT spares would leak more while idle and count against the SLVT share.
+
+Placement. The clusters stand on a grid of 20 x 21.4 um over the core, eight columns by six
+rows. Over the units where a fix is likeliest, a second grid puts one more cluster between each
+four grid points. These dense areas span the middle 80% of each unit's cells in x and y after
+global placement: issue with the op queues along the west edge, the control registers with the
+AXI slave at the east edge, and the load-store unit. A point on a macro moves to 2 um off the
+macro's nearest edge, and a point within 6 um of a cluster already placed is dropped. Each
+cluster's 11 cells go side by side in one row, 4.5 um wide, and are legalized with the rest of
+the design. On release 1.1's placement this gives 74 clusters, 40 on the grid and 34 in the
+dense areas.
+
+Reach. Without macros, no point of the core lies further than 10 + 10.7 = 20.7 um (Manhattan)
+from a grid point. The macros push some clusters to their edges, so we aim at 30 um: the
+project's spare-cell check measures, for each kind, the longest Manhattan distance from any
+placed logic cell to the nearest spare of that kind on the final database.
+
+Budget. The 740 spares take 86.3 um2 and the 74 ties 3.2 um2, 89.5 um2 in all, or 1.2% of the
+7,199 um2 of standard cells at placement (limit 2%). At the frozen outline the starting
+utilization rises from 52.91% to 53.34%, within one point of 53%.
+
+Ties and keeping. Each cluster's gate inputs are on its own tie cell, and the gates' outputs
+are left open. The spares and ties are inserted after global placement, before the scan chains
+are stitched. Gates, ties and tie nets are marked don't-touch at once, so no later repair sizes,
+buffers or removes them. ``global_connect`` passes over don't-touch cells, so their supplies are
+joined first. After legalization in the placement stage every spare and tie is made FIRM, so
+the clock tree, global route and ECO stages place around them and never move them. The spare
+check compares each spare's master, place and orientation on the final database with the placed
+one, and fails on a spare gate whose output is connected or whose input has left its tie.
+
+Flip-flops. The spare flip-flop is the scan flip-flop that every register uses, with D tied low,
+its clock pin on the ungated core clock and its scan pins stitched into a chain like any other
+register. We keep it on a live leaf for two reasons. A fix that takes it then connects only D
+and QN, and never edits the clock tree, whose insertion delay and skew are signed off. And the
+block is full scan: a spare on a chain is tested with the rest, and stays scannable once a fix
+uses it, with the chain's order and length unchanged. A spare flip-flop with its clock tied
+would need a leaf buffer within reach and a tree edit in metal, and would leave an unscanned
+register behind every fix. The cost is clock power on 74 of the 9,383 clock pins, about 0.8%,
+which the power table states as a class of its own with the spares' leakage. The tree builder
+must connect the flip-flops' clock pins, so they are not marked don't-touch, and FIRM placement
+keeps them in place. A fix that needs a register on ``s_axi_aclk`` moves the spare's clock pin
+to the nearest AXI leaf, which touches that tree.
+
+Sign-off. Each spare gate's output is open, so the structure check sees no constant output and
+no unread input, and needs no ``allow`` row. The spare flip-flops are 74 registers that the RTL
+does not hold. Their D input is constant and their output reaches only the next scan input, so
+in functional mode, where ``scan_en`` is held at 0 (``[[inserted]]``), they drive nothing that
+``equiv`` and ``rtl`` compare. Both checks passed on a placed database with the spares, without
+any setting for them.
+
+Metal-only fix. A fix is made as an ECO. The base's RTL and
+scripts stay as they are, the RTL and test change is a patch, and a script on the base's routed
+database takes the nearest free spares of each kind, moves their inputs from the tie to the new
+nets, reroutes only the touched nets and writes the database, GDS and views. Its own sign-off
+configuration holds the base's final database as the start of a ``[frozen]`` table that keeps
+``base_layers``, and proves ``equiv`` against the re-synthesised patched RTL.
+
 Verification
 ------------
 
