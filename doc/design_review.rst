@@ -212,6 +212,53 @@ their plusargs in ``design.json``. Flow runs have a record in ``runs/``.
      - ``FAR_READ`` and ``FAR_WRITE`` in ``vpu_issue`` set both the gated bits and the slots that
        set ``far_reach``.
      - the gate assertions in all twelve bench runs, which also pass with ``FAR_READ`` at 9
+   * - R24
+     - The spare grid's pitch of 21.5 um fits five rows in the 128.79 um core, not six, so the
+       first and last rows stand 21.4 um from the core's edges. On the placed database with the
+       spares, 4 to 17 logic cells a kind in the MAC band (y 1.2 to 2.3 um) were 30.2 to 31.1 um
+       from the nearest spare, over the 30 um aim.
+     - serious
+     - The pitch is 21.4 um, six rows. Reach on the placed database is then 21.3 to 22.8 um.
+     - the spare-cell check (reach by kind) in every full run
+   * - R25
+     - The first fix takes the counters' events from the issue unit at (60.7, 28.5) um to the
+       counter gates at (145.8, 102.5) um, 162 um away, with one inversion. Timed on release
+       1.1's routed database at SS, one spare ``INVx2`` leaves -5.9 ps (``OPS``) and +3.8 ps
+       (``STALLS``), and an ``INVx2`` with four ``BUFx2`` from clusters on the way loses another
+       43 to 61 ps, against the +25 ps target.
+     - serious
+     - Each cluster holds a strong inverter (``INVx4``) and a strong buffer (``BUFx4f``), and a
+       long new net is driven once at its source. One ``INVx4`` gave +43.6 and +53.5 ps in the
+       same estimate.
+     - the trial ECO of the ``OPS`` and ``STALLS`` change, timed at SS with extracted parasitics
+   * - R26
+     - The XOR spare was ``XOR2xp5``, which the flow's don't-use list bars (``*xp*``) as too weak,
+       so the one barred cell in the block would be a spare.
+     - minor
+     - The XOR spare is ``XOR2x2``. The floorplan check fails on a spare kind that the don't-use
+       list bars.
+     - CI floorplan check, with a barred spare kind in its bad settings
+   * - R27
+     - The spare check fails on a spare whose output is connected or whose input has left its
+       tie, so it fails on every database that a metal-only fix has changed.
+     - minor
+     - A fix lists the spares that it took, and the check judges only the rest for connections
+       and reach.
+     - the spare-cell check on the trial ECO's database
+   * - R28
+     - All spare flip-flops are on ``clk`` in chains 0 to 6. A fix that needs a register on
+       ``s_axi_aclk`` would move a spare's clock pin to an AXI leaf and leave it in a core
+       chain, against the rule that no chain crosses a clock domain.
+     - minor
+     - The six clusters in the control area hold a second spare flip-flop on ``s_axi_aclk``,
+       which the stitch puts on chain 7.
+     - CI floorplan check (chain domains) and the scan flush in every full run
+   * - R29
+     - An ECO script that closes a chain around a spare flip-flop that a fix takes leaves that
+       register unscanned and the chain one flip-flop shorter.
+     - minor
+     - A taken spare flip-flop keeps QN on its scan net, and the fix's loads join that net.
+     - not run: the trial ECO takes no flip-flop
 
 R16 to R18 come from a second review of the plan, made after the RTL was written. The same
 review raised two more cases that the design already handled, and the bench now covers them:
@@ -227,3 +274,10 @@ R19 to R23 come from a review of the clock gates in issue (specification, sectio
 issue), made before the gates entered the RTL. It also asked for a new case with a ``SETVL`` of
 8 to 16 directly ahead of far ops. The testbench and its cases are locked, so no case was added,
 and the gate assertions check the same claim in the existing runs.
+
+R24 to R29 come from a review of the spare cells (specification, section Spare cells), made
+before the spares entered the flow. The same review recomputed the cluster's area, the budget,
+the starting utilization, the counts in the insertion log, the don't-touch and FIRM marks and
+the reach bound without macros, and found them right. It also raised a risk that it could not
+show: an ECO's detailed route can move wires of untouched nets, clock trunks among them. The
+trial ECO records the nets that it rerouted.

@@ -541,48 +541,64 @@ fix is built from.
      - used for
    * - inverter
      - ``INVx2_ASAP7_75t_L``
-     - 2
-     - 148
-     - polarity, an XNOR from the XOR, the select of the mux
-   * - buffer
-     - ``BUFx2_ASAP7_75t_L``
      - 1
-     - 74
-     - a new wire longer than a gate can drive
+     - 87
+     - polarity, an XNOR from the XOR, the select of the mux
+   * - driver
+     - ``INVx4_ASAP7_75t_L``
+     - 1
+     - 87
+     - a long new wire, driven once from its source, with polarity
+   * - buffer
+     - ``BUFx4f_ASAP7_75t_L``
+     - 1
+     - 87
+     - a long new wire without inversion
    * - nand
      - ``NAND2x1_ASAP7_75t_L``
      - 2
-     - 148
+     - 174
      - enables and decodes, a wider AND with the inverters
    * - nor
      - ``NOR2x1_ASAP7_75t_L``
      - 2
-     - 148
+     - 174
      - enables and decodes, a wider OR with the inverters
    * - xor
-     - ``XOR2xp5_ASAP7_75t_L``
+     - ``XOR2x2_ASAP7_75t_L``
      - 1
-     - 74
+     - 87
      - a counter bit, a compare
    * - mux
      - ``AO22x1_ASAP7_75t_L``
      - 1
-     - 74
+     - 87
      - a two-input mux, with an inverter on the select
    * - flop
      - ``SDFHx1_ASAP7_75t_L``
      - 1
-     - 74
-     - a register bit
+     - 87
+     - a register bit on ``clk``
+   * - axi_flop
+     - ``SDFHx1_ASAP7_75t_L``
+     - 1 in the control area
+     - 6
+     - a register bit on ``s_axi_aclk``
    * - tie
      - ``TIELOx1_ASAP7_75t_L``
      - 1
-     - 74
+     - 87
      - holds the cluster's inputs low
 
 Every spare is LVT. A metal-only fix cannot change a cell's threshold, since each flavour has
 its own implant layer, so the spares must be as fast as the logic they join, which is LVT after
-power recovery. SLVT spares would leak more while idle and count against the SLVT share.
+power recovery. SLVT spares would leak more while idle and count against the SLVT share. No
+spare is a cell that the flow bars from synthesis and repair (``*xp*`` and ``*x1p*``).
+
+A new net across the block is driven once, at its source, by the driver or the buffer. A chain
+of small buffers from the clusters along the way is slower: for the 155 um from the issue unit
+to the counters at the east edge, an ``INVx2`` and four ``BUFx2`` lost 43 to 61 ps against one
+``INVx2`` alone, and one ``INVx4`` gained about 50 ps over one ``INVx2`` (design review, S2).
 
 Placement. The clusters stand on a grid of 20 x 21.4 um over the core, eight columns by six
 rows. Over the units where a fix is likeliest, a second grid puts one more cluster between each
@@ -590,18 +606,21 @@ four grid points. These dense areas span the middle 80% of each unit's cells in 
 global placement: issue with the op queues along the west edge, the control registers with the
 AXI slave at the east edge, and the load-store unit. A point on a macro moves to 2 um off the
 macro's nearest edge, and a point within 6 um of a cluster already placed is dropped. Each
-cluster's 11 cells go side by side in one row, 4.5 um wide, and are legalized with the rest of
-the design. On release 1.1's placement this gives 74 clusters, 40 on the grid and 34 in the
+cluster's 11 cells go side by side in one row, 4.9 um wide, and are legalized with the rest of
+the design. On release 1.1's placement this gives 87 clusters, 48 on the grid and 39 in the
 dense areas.
 
 Reach. Without macros, no point of the core lies further than 10 + 10.7 = 20.7 um (Manhattan)
 from a grid point. The macros push some clusters to their edges, so we aim at 30 um: the
 project's spare-cell check measures, for each kind, the longest Manhattan distance from any
-placed logic cell to the nearest spare of that kind on the final database.
+placed logic cell to the nearest spare of that kind on the final database. Logic cells are the
+placed cells other than spares, ties, physical cells and clock-tree buffers. The AXI flip-flops
+are measured from the AXI slave's cells only. On release 1.1's placement with the spares, the
+reach was 21.3 to 22.8 um by kind, and 18.1 um for the AXI flip-flops.
 
-Budget. The 740 spares take 86.3 um2 and the 74 ties 3.2 um2, 89.5 um2 in all, or 1.2% of the
-7,199 um2 of standard cells at placement (limit 2%). At the frozen outline the starting
-utilization rises from 52.91% to 53.34%, within one point of 53%.
+Budget. The 876 spares and 87 ties take 116.3 um2, or 1.61% of the 7,225 um2 of standard cells
+at placement (limit 2%). With release 1.1's netlist the starting utilization at the frozen
+outline rises from 52.63% to 53.19%, within one point of 53%.
 
 Ties and keeping. Each cluster's gate inputs are on its own tie cell, and the gates' outputs
 are left open. The spares and ties are inserted after global placement, before the scan chains
@@ -610,7 +629,8 @@ buffers or removes them. ``global_connect`` passes over don't-touch cells, so th
 joined first. After legalization in the placement stage every spare and tie is made FIRM, so
 the clock tree, global route and ECO stages place around them and never move them. The spare
 check compares each spare's master, place and orientation on the final database with the placed
-one, and fails on a spare gate whose output is connected or whose input has left its tie.
+one, and fails on a spare gate whose output is connected or whose input has left its tie,
+except for the spares that a metal-only fix lists as taken.
 
 Flip-flops. The spare flip-flop is the scan flip-flop that every register uses, with D tied low,
 its clock pin on the ungated core clock and its scan pins stitched into a chain like any other
@@ -619,14 +639,16 @@ and QN, and never edits the clock tree, whose insertion delay and skew are signe
 block is full scan: a spare on a chain is tested with the rest, and stays scannable once a fix
 uses it, with the chain's order and length unchanged. A spare flip-flop with its clock tied
 would need a leaf buffer within reach and a tree edit in metal, and would leave an unscanned
-register behind every fix. The cost is clock power on 74 of the 9,383 clock pins, about 0.8%,
+register behind every fix. The cost is clock power on 93 of the 9,402 flip-flop clock pins, about 1.0%,
 which the power table states as a class of its own with the spares' leakage. The tree builder
 must connect the flip-flops' clock pins, so they are not marked don't-touch, and FIRM placement
-keeps them in place. A fix that needs a register on ``s_axi_aclk`` moves the spare's clock pin
-to the nearest AXI leaf, which touches that tree.
+keeps them in place. The six clusters in the control area hold a second flip-flop on
+``s_axi_aclk``, which the stitch puts on the AXI chain, so a fix in the AXI domain needs no
+clock pin moved and no chain crosses a domain. When a fix takes a spare flip-flop, its QN keeps
+driving the next scan input, and the fix's loads join that net.
 
 Sign-off. Each spare gate's output is open, so the structure check sees no constant output and
-no unread input, and needs no ``allow`` row. The spare flip-flops are 74 registers that the RTL
+no unread input, and needs no ``allow`` row. The spare flip-flops are 93 registers that the RTL
 does not hold. Their D input is constant and their output reaches only the next scan input, so
 in functional mode, where ``scan_en`` is held at 0 (``[[inserted]]``), they drive nothing that
 ``equiv`` and ``rtl`` compare. Both checks passed on a placed database with the spares, without
