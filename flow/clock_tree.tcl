@@ -827,7 +827,6 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-optimize_mirroring
 if {[catch {check_placement -verbose} message]} {
   utl::error FLW 68 "placement is not legal after the clock tree: $message"
 }

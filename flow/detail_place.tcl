@@ -2,8 +2,9 @@ source [file dirname [info script]]/common.tcl
 
 open_stage 3_3_repair
 
+# Cells are not mirrored here. From one input, optimize_mirroring flipped a different two to
+# four cells in each run, so no stage after it repeated.
 detailed_placement
-optimize_mirroring
 if {[catch {check_placement -verbose} message]} {
   utl::error FLW 50 "placement is not legal: $message"
 }
