@@ -68,7 +68,7 @@ $(HASH)/3_1_global.md5: $(HASH)/2_6_pdn.md5 FORCE
 	$(call hash,$< $(COMMON_TCL) flow/global_place.tcl)
 
 $(HASH)/3_2_stitch.md5: $(HASH)/3_1_global.md5 FORCE
-	$(call hash,$< $(COMMON_TCL) flow/scan.tcl flow/scan_stitch.tcl)
+	$(call hash,$< $(COMMON_TCL) flow/scan.tcl flow/scan_stitch.tcl flow/spare_cells.tcl)
 
 $(HASH)/3_3_repair.md5: $(HASH)/3_2_stitch.md5 FORCE
 	$(call hash,$< $(COMMON_TCL) flow/repair.tcl)
@@ -182,6 +182,7 @@ test-check-floorplan: $(FLOW)/2_5_taps.odb
 	  openroad -exit -no_init flow/check_floorplan.tcl > $(LOGS)/check_floorplan_bad.log 2>&1; then \
 	  echo "check_floorplan passed settings that break the targets"; exit 1; fi
 	grep -q 'FLW-0060' $(LOGS)/check_floorplan_bad.log
+	grep -q 'the xor spare XOR2xp5_ASAP7_75t_L is a cell that the flow bars' $(LOGS)/check_floorplan_bad.log
 
 ci-flow: check-floorplan test-check-floorplan
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/3_2_stitch.odb
@@ -380,6 +381,19 @@ clock-tree-cells: $(FLOW)/reports/clock_tree_cells_$(TREE_STAGE).txt
 $(FLOW)/reports/clock_tree_cells_%.txt: $(FLOW)/%.odb flow/clock_tree_cells.tcl
 	@mkdir -p $(LOGS) $(FLOW)/reports
 	DATABASE=$< REPORT=$@ $(OPENROAD) flow/clock_tree_cells.tcl > $(LOGS)/clock_tree_cells_$*.log 2>&1
+
+# STAGE DIGESTS
+# A checksum of the netlist, of each stage database's DEF and of the routing guides, so that two
+# runs of one commit can be compared stage by stage.
+.PHONY: stage-digests
+stage-digests:
+	@mkdir -p $(FLOW)/reports $(FLOW)/digests
+	rm -f $(FLOW)/digests/*.def
+	for database in $(sort $(wildcard $(FLOW)/[0-9]_*.odb)); do \
+	  DIGEST_DB=$$database DIGEST_DEF=$(FLOW)/digests/$$(basename $$database .odb).def \
+	    openroad -exit -no_init flow/stage_digest.tcl > $(LOGS)/stage_digest.log 2>&1 || { tail -n 5 $(LOGS)/stage_digest.log; exit 1; }; \
+	done
+	cd $(FLOW) && md5sum 1_synth.v $(if $(wildcard $(FLOW)/5_1_grt.guide),5_1_grt.guide) digests/*.def | tee reports/stage_digests.txt
 
 clean-flow:
 	rm -rf $(FLOW)

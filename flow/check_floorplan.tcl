@@ -61,6 +61,13 @@ if {$regfile_channel < $spec_regfile_channel} {
 if {$scan_chains != $spec_chains || $axi_scan_chain != $spec_axi_chain} {
   fault "$scan_chains chains with the AXI domain in chain $axi_scan_chain"
 }
+foreach {kind cell count} [concat $spare_kit $spare_axi_kit] {
+  foreach pattern $dont_use_cells {
+    if {[string match $pattern $cell]} {
+      fault "the $kind spare $cell is a cell that the flow bars ($pattern)"
+    }
+  }
+}
 
 # DATABASE
 read_db $::env(CHECK_DB)

@@ -9,6 +9,17 @@ if {[catch {check_placement -verbose} message]} {
   utl::error FLW 50 "placement is not legal: $message"
 }
 
+# SPARE CELLS
+# Legalized once, the spares stay where they are: the later stages place around them.
+set spares 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    incr spares
+  }
+}
+utl::info FLW 155 "spare cells: $spares cells and ties fixed in place"
+
 report_stage 3_4_placed
 check_constraints
 check_macros 8

@@ -45,6 +45,8 @@ proc stripe_order {flops} {
   return $order
 }
 
+source [file dirname [info script]]/spare_cells.tcl
+
 # CHAINS BY LOCATION
 # The core-domain flops are cut into stripes of equal count from west to east, one chain each.
 # The AXI-domain flops form the last chain, so no chain crosses a clock domain.

@@ -68,6 +68,30 @@ set scan_flop_of {
   DFFHQNx3 SDFHx3
 }
 
+# SPARE CELLS
+set spare_kit {
+  inverter INVx2_ASAP7_75t_L 1
+  driver INVx4_ASAP7_75t_L 1
+  buffer BUFx4f_ASAP7_75t_L 1
+  nand NAND2x1_ASAP7_75t_L 2
+  nor NOR2x1_ASAP7_75t_L 2
+  xor XOR2x2_ASAP7_75t_L 1
+  mux AO22x1_ASAP7_75t_L 1
+  flop SDFHx1_ASAP7_75t_L 1
+}                                       ;# kind, cell and count in one cluster
+set spare_axi_kit {axi_flop SDFHx1_ASAP7_75t_L 1}
+set spare_axi_area control              ;# its clusters also hold a flip-flop on s_axi_aclk
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_pitch {20.0 21.4}             ;# um between clusters in x and y
+set spare_hot_units {
+  issue {u_issue u_op_queue}
+  control {u_csr u_axi}
+  lsu {u_lsu}
+}                                       ;# where a late fix is likeliest: clusters at twice the density
+set spare_hot_share 0.8                 ;# middle share of a unit's cells in x and y that its dense area spans
+set spare_macro_clearance 2.0           ;# um from a macro's edge to a cluster moved off it
+set spare_min_distance 6.0              ;# um between two clusters at least
+
 # ROUTING
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
