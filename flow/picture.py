@@ -1,4 +1,5 @@
 import argparse
+import re
 import sys
 
 import klayout.db as db
@@ -19,7 +20,11 @@ UNITS = [
 ]
 MACRO_COLOUR = 0x404040
 OTHER_COLOUR = 0xc8c8c8
+SPARE_COLOUR = 0x000000
+SPARE = re.compile(r"spare_\d+_(tie|[a-z]+_\d+)$")
+SPARE_FRAME = 3                         # pixels, so that a cluster shows at the picture's width
 LABELS = {colour: label for _, colour, label in UNITS}
+LABELS[SPARE_COLOUR] = "spare cells"
 LABELS[MACRO_COLOUR] = "SRAM macros"
 LABELS[OTHER_COLOUR] = "other cells"
 
@@ -33,6 +38,8 @@ LEGEND_BOLD = 0.025                     # stroke widening on each side, in cap h
 def colour_of(master, name):
     if master.startswith("fake"):
         return MACRO_COLOUR
+    if SPARE.match(name):
+        return SPARE_COLOUR
     for prefix, colour, _ in UNITS:
         if name.startswith(prefix + ".") or name.startswith(prefix + "/"):
             return colour
@@ -46,7 +53,7 @@ def draw_legend(layout, top, layers, outline, die):
     cap = LEGEND_TEXT * (die[3] - die[1])
     swatch = 1.4 * cap
     left = die[2] + 2 * cap
-    order = [colour for _, colour, _ in UNITS] + [MACRO_COLOUR, OTHER_COLOUR]
+    order = [colour for _, colour, _ in UNITS] + [SPARE_COLOUR, MACRO_COLOUR, OTHER_COLOUR]
     entries = [colour for colour in order if colour in layers]
     for row, colour in enumerate(entries):
         y = die[3] - swatch - row * LEGEND_PITCH * cap
@@ -101,8 +108,11 @@ def main():
     index = view.create_layout(True)
     view.cellview(index).layout().assign(layout)
     view.select_cell(view.cellview(index).layout().cell("vpu").cell_index(), index)
-    styles = [(colour, layer, 0) for colour, layer in layers.items()]
+    # Spare cells go last, so that they are drawn over the cells around them.
+    styles = [(colour, layer, 0) for colour, layer in layers.items() if colour != SPARE_COLOUR]
     styles += [(0x000000, outline, 1), (0x000000, text_layer, 0)]
+    if SPARE_COLOUR in layers:
+        styles.append((SPARE_COLOUR, layers[SPARE_COLOUR], 0))
     for colour, layer, pattern in styles:
         node = lay.LayerPropertiesNode()
         info = layout.get_info(layer)
@@ -110,6 +120,8 @@ def main():
         node.fill_color = colour
         node.frame_color = colour
         node.dither_pattern = pattern
+        if colour == SPARE_COLOUR:
+            node.width = SPARE_FRAME
         view.insert_layer(view.end_layers(), node)
     view.max_hier()
 

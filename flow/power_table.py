@@ -13,23 +13,28 @@ ADDED = "specification macro power (added)"
 UNASSIGNED = "unassigned (top level, synthesized logic, tree and repair cells)"
 MACROS = ["register-file macros", "data-bank macros"]
 CLOCK = ["clock tree buffers", "clock-tree dummy loads", "clock gates"]
+SPARE = "spare cells"
+SPARE_FLOPS = "spare flip-flops"
+SPARE_GATES = "spare gates and ties"
 FLAVOURS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 WIDEST_GATES = 20
+FLOP = r"(DFF|SDF|DLL|DHL|ASYNC)"
 
 # First match wins, so the tree rules on instance names come after the masters that are never buffers.
 RULES = [
+    (SPARE, "instance", r"spare_\d+_(tie|[a-z_]+_\d+)$"),
     ("register-file macros", "cell", r"fakeregfile"),
     ("data-bank macros", "cell", r"fakeram"),
     ("physical cells", "cell", r"(TAPCELL|FILLER|DECAP)"),
     ("clock gates", "cell", r"ICG"),
-    ("flip-flops and latches", "cell", r"(DFF|SDF|DLL|DHL|ASYNC)"),
+    ("flip-flops and latches", "cell", FLOP),
     ("clock-tree dummy loads", "instance", r"clkload"),
     ("clock tree buffers", "instance", r"(clkbuf|clkleaf|clkbal|clkdetour|clk_|axi_clock_delay)"),
     ("other buffers", "cell", r"(BUF|HB)"),
     ("logic and inverters", "cell", r"(A2O1A1|O2A1O1|AO|OA|AND|NAND|OR|NOR|XOR|XNOR|MAJ|FA|HA|INV|CKINVDC|TIE)"),
 ]
 CLASSES = MACROS + [ADDED, "clock tree buffers", "clock-tree dummy loads", "clock gates", "flip-flops and latches",
-                    "other buffers", "logic and inverters", "physical cells"]
+                    "other buffers", "logic and inverters", SPARE, "physical cells"]
 
 # Signoff figure, classes that make it up, and what they are
 FIGURES = [
@@ -38,8 +43,9 @@ FIGURES = [
     ("switching_power_mw", "switching", "every class but the added macro power"),
     ("leakage_power_mw", "leakage", "every class but the added macro power"),
     ("clock_power_mw", CLOCK, "tree, dummy loads and clock gates"),
-    ("sequential_power_mw", ["flip-flops and latches"], "flip-flops and latches"),
-    ("combinational_power_mw", ["logic and inverters", "other buffers"], "logic and other buffers"),
+    ("sequential_power_mw", ["flip-flops and latches", SPARE_FLOPS], "flip-flops and latches, spare flip-flops"),
+    ("combinational_power_mw", ["logic and inverters", "other buffers", SPARE_GATES],
+     "logic, other buffers, spare gates and ties"),
     ("macro_power_mw", MACROS, "macros and the added macro power"),
 ]
 BUFFER = re.compile(r"(BUF|HB|INV|CKINVDC)")
@@ -94,10 +100,16 @@ def read_instances(path):
     table.columns = ["instance", "cell", "internal", "switching", "leakage", "total"]
     table["class"] = [cell_class(instance, cell) for instance, cell in zip(table["instance"], table["cell"])]
 
+    # Signoff counts the spare flip-flops as sequential and the spare gates and ties as
+    # combinational, so the figures are compared by these groups.
+    spare = table["class"] == SPARE
+    flop = table["cell"].str.match(FLOP)
+    table["group"] = table["class"].mask(spare & flop, SPARE_FLOPS).mask(spare & ~flop, SPARE_GATES)
+
     # Tree cells are named after the clock net that they drive, which can carry a unit's name.
     named = ~table["class"].isin(CLOCK[:2] + ["other buffers", "physical cells"])
     named &= table["instance"].str.contains(".", regex=False)
-    table["unit"] = table["instance"].str.split(".").str[0].where(named, UNASSIGNED)
+    table["unit"] = table["instance"].str.split(".").str[0].where(named, UNASSIGNED).mask(spare, SPARE)
     return table
 
 
@@ -170,8 +182,8 @@ def power_row(name, part, added=0.0):
     return [name, len(part)] + sums + [f"{part['total'].sum() + added:.2f}"]
 
 
-def class_power(table, classes):
-    return table.loc[table["class"].isin(classes), "total"].sum()
+def class_power(table, groups):
+    return table.loc[table["group"].isin(groups), "total"].sum()
 
 
 def power_sections(table, figures, added):
@@ -185,6 +197,13 @@ def power_sections(table, figures, added):
     rows = [added_row if name == ADDED else power_row(name, table[table["class"] == name]) for name in CLASSES]
     rows.append(power_row("total", table, added))
     lines = rst_table("Power by cell class on the workload (estimate)", header, rows)
+    spare = table[table["class"] == SPARE]
+    flops = table[table["group"] == SPARE_FLOPS]
+    lines += [f"Spare cells are the spare gates, flip-flops and ties kept for metal-only fixes ({len(spare)} cells, "
+              f"{1e3 * spare['total'].sum():.1f} uW in all, {1e3 * spare['leakage'].sum():.2f} uW of it leakage). "
+              f"The spare flip-flops are clocked by the core clock tree, so their clock-pin power is counted here, "
+              f"within their {1e3 * flops['internal'].sum():.1f} uW of internal power, and not under flip-flops "
+              f"and latches.", ""]
 
     rows = []
     for name, classes, meaning in FIGURES:

@@ -94,6 +94,48 @@ def test_clock_tree_fails_without_tree():
                    r"clk has no clock tree", {"CHECK_DB": str(database("3_1", "4"))})
 
 
+def test_spare_cells_fails_without_spares():
+    """Global placement comes before the spares are inserted."""
+    global_placed = database("3_1", "3_2")
+    expect_failure(["openroad", "-exit", "-no_init", "-threads", "3", "checks/spare_cells.tcl"],
+                   r"no spare inverter in", {"CHECK_DB": str(global_placed), "CHECK_PLACED_DB": str(global_placed),
+                                             "CHECK_TAPS_DB": str(database("2_5", "2_6"))})
+
+
+# One spare moved by two sites, or one spare inverter driving the spare driver, as a fix would.
+# The database refuses to move a FIRM cell or connect a don't-touch one, so each is released first.
+SPARE_DAMAGE = {
+    "moved": """set spare [$block findInst spare_0_nand_0]
+$spare setPlacementStatus PLACED
+lassign [$spare getLocation] x y
+$spare setLocation [expr {$x + 108}] $y
+$spare setPlacementStatus FIRM
+""",
+    "connected": """[$block findNet spare_1_low] setDoNotTouch 0
+set net [odb::dbNet_create $block spare_damage]
+foreach {name pin} {spare_1_inverter_0 Y spare_1_driver_0 A} {
+  set spare [$block findInst $name]
+  $spare setDoNotTouch 0
+  [$spare findITerm $pin] connect $net
+}
+""",
+}
+
+
+@pytest.mark.parametrize("damage, fault", [("moved", r"spare_0_nand_0 is at .* it was placed at"),
+                                           ("connected", r"spare_1_inverter_0/Y drives spare_damage")])
+def test_spare_cells_finds_damaged_spare(damage, fault):
+    SCRATCH.mkdir(parents=True, exist_ok=True)
+    placed = database("3_4", "3_5")
+    damaged = SCRATCH / f"spare_{damage}.odb"
+    script = SCRATCH / f"spare_{damage}.tcl"
+    script.write_text(f"read_db {placed}\nset block [ord::get_db_block]\n{SPARE_DAMAGE[damage]}write_db {damaged}\n")
+    openroad(script, {})
+    expect_failure(["openroad", "-exit", "-no_init", "-threads", "3", "checks/spare_cells.tcl"], fault,
+                   {"CHECK_DB": str(damaged), "CHECK_PLACED_DB": str(placed),
+                    "CHECK_TAPS_DB": str(database("2_5", "2_6"))})
+
+
 def test_accumulate_loop_finds_register_lost_in_synthesis():
     """A synthesized netlist that holds 639 of the 640 accumulator registers."""
     SCRATCH.mkdir(parents=True, exist_ok=True)
