@@ -126,7 +126,7 @@ foreach {name pin} {spare_1_inverter_0 Y spare_1_driver_0 A} {
                                            ("connected", r"spare_1_inverter_0/Y drives spare_damage")])
 def test_spare_cells_finds_damaged_spare(damage, fault):
     SCRATCH.mkdir(parents=True, exist_ok=True)
-    placed = database("3_4", "3_5")
+    placed = database("3_2", "3_3")
     damaged = SCRATCH / f"spare_{damage}.odb"
     script = SCRATCH / f"spare_{damage}.tcl"
     script.write_text(f"read_db {placed}\nset block [ord::get_db_block]\n{SPARE_DAMAGE[damage]}write_db {damaged}\n")
