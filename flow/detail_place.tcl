@@ -2,6 +2,11 @@ source [file dirname [info script]]/common.tcl
 
 open_stage 3_3_repair
 
+# The spares are legalized with a site free on each side. They are FIRM from here on, and the
+# global-route stage pads every other cell by a site, which a tap that a FIRM spare abuts could
+# never meet.
+set_placement_padding -instances [get_cells spare_*] -left 1 -right 1
+
 # Cells are not mirrored here. From one input, optimize_mirroring flipped a different two to
 # four cells in each run, so no stage after it repeated.
 detailed_placement

@@ -19,8 +19,10 @@ estimate_parasitics -global_routing
 
 # REPAIR
 # Slew and capacitance first, then setup at the slow corner and hold at both. Each repair
-# moves cells, so the touched nets are routed again.
+# moves cells, so the touched nets are routed again. The FIRM spares were legalized with a site
+# free on each side and keep no padding of their own, or one beside a tap could never be legal.
 set_placement_padding -global -left 1 -right 1
+set_placement_padding -instances [get_cells spare_*] -left 0 -right 0
 global_route -start_incremental
 repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
 detailed_placement
