@@ -384,7 +384,8 @@ $(FLOW)/reports/clock_tree_cells_%.txt: $(FLOW)/%.odb flow/clock_tree_cells.tcl
 
 # STAGE DIGESTS
 # A checksum of the netlist, of each stage database's DEF and of the routing guides, so that two
-# runs of one commit can be compared stage by stage.
+# runs of one commit can be compared stage by stage. The netlist's source attributes name the
+# checkout's path, so they are left out of its sum.
 .PHONY: stage-digests
 stage-digests:
 	@mkdir -p $(FLOW)/reports $(FLOW)/digests
@@ -393,7 +394,8 @@ stage-digests:
 	  DIGEST_DB=$$database DIGEST_DEF=$(FLOW)/digests/$$(basename $$database .odb).def \
 	    openroad -exit -no_init flow/stage_digest.tcl > $(LOGS)/stage_digest.log 2>&1 || { tail -n 5 $(LOGS)/stage_digest.log; exit 1; }; \
 	done
-	cd $(FLOW) && md5sum 1_synth.v $(if $(wildcard $(FLOW)/5_1_grt.guide),5_1_grt.guide) digests/*.def | tee reports/stage_digests.txt
+	cd $(FLOW) && { echo "$$(sed 's/(\* src = "[^"]*" \*)//' 1_synth.v | md5sum | cut -d' ' -f1)  1_synth.v without source attributes"; \
+	  md5sum $(if $(wildcard $(FLOW)/5_1_grt.guide),5_1_grt.guide) digests/*.def; } | tee reports/stage_digests.txt
 
 clean-flow:
 	rm -rf $(FLOW)
