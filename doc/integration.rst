@@ -145,6 +145,36 @@ its stripe of flip-flops, in chain order from west to east, with ``scan_en`` in 
 chain lengths are given under `Figures`_. Scan state has no meaning after shift, so both resets
 follow it.
 
+Spare cells
+-----------
+
+Each copy carries 87 clusters of spare cells in its base layers, so that a functional fix found
+after those layers are made can go in by metal only, the same in all four copies. A cluster is
+one row of LVT cells: an inverter, a strong inverter, a strong buffer, two NAND2, two NOR2, an
+XOR2, an AO22 and a scan flip-flop on ``clk``, with a ``TIELOx1`` that holds their inputs low.
+The six clusters in the control area at the east edge hold a second flip-flop on
+``s_axi_aclk``. The clusters stand on a 20 x 21.4 um grid over the core, with one more between
+each four over issue and the op queues (west), the control registers and AXI slave (east) and
+the load-store unit (north, below the data banks). Cells are named ``spare_<cluster>_<kind>_<n>``
+and ``spare_<cluster>_tie``, on tie nets ``spare_<cluster>_low``. The spare gates' outputs are
+open. The spare flip-flops are on the clock trees and on the scan chains like every other
+register, with D tied low, so the chain lengths under `Figures`_ include them.
+
+A metal-only fix is made as an ECO on the released routed database:
+
+- the RTL and test change is a patch in ``eco/``, which make applies to a copy of the
+  repository, where the patched RTL is synthesized and the patched testbench run;
+- a change list in ``eco/`` names the new gates by spare kind and their connections;
+- ``flow/metal_eco.tcl`` takes the nearest free spare of each kind, moves its inputs from the
+  tie to the new nets, leaves every cell in place, reroutes only the touched nets and writes the
+  database, GDS and netlist;
+- the ECO's own ``signoff`` configuration keeps the released database's base layers in a
+  ``[frozen]`` table and proves the new netlist equal to the patched RTL's.
+
+The only masks that change are metal and via layers. A copy of the block that takes the fix
+needs new views (GDS, netlist, SPEF, Liberty), and its outline, pins and abstract stay as they
+are.
+
 Power
 -----
 
@@ -220,9 +250,9 @@ registered, so no arc of the timing model passes through a macro.
 Figures
 -------
 
-Run 20, the signed-off run of release 1.1, passed ``signoff`` and every project check, and its
+Run 23, the signed-off run of release 1.2, passed ``signoff`` and every project check, and its
 databases passed the release bars. The insertion figures below are those a modem should balance
-against. Release 1.0's figures are those of runs 12 and 13.
+against. Release 1.1's figures are those of run 20, and release 1.0's those of runs 12 and 13.
 
 .. list-table::
    :header-rows: 1
@@ -232,61 +262,65 @@ against. Release 1.0's figures are those of runs 12 and 13.
      - limit
      - run
    * - ``clk`` insertion and skew at SS (project check, SPEF read back)
-     - 309.4 ps and 60.4 ps
+     - 308.8 ps and 74.0 ps
      - 350 ps and 80 ps
-     - run 20
+     - run 23
    * - ``clk`` insertion and skew at FF (project check, SPEF read back)
-     - 212.3 ps and 41.5 ps
+     - 216.8 ps and 53.4 ps
      - reported only
-     - run 20
+     - run 23
    * - ``s_axi_aclk`` insertion and skew at SS and FF (project check, SPEF read back)
-     - 305.5 and 4.2 ps at SS, 205.9 and 3.7 ps at FF
+     - 306.2 and 5.4 ps at SS, 205.5 and 4.5 ps at FF
      - 350 ps and 80 ps at SS
-     - run 20
+     - run 23
    * - mean ``clk`` arrival at the registers, SS, TT and FF (signoff)
-     - 267.5, 211.6 and 182.2 ps
+     - 258.2, 206.1 and 179.0 ps
      - reported only
-     - run 20
+     - run 23
    * - mean ``s_axi_aclk`` arrival at the registers, SS, TT and FF (signoff)
-     - 285.9, 225.4 and 192.8 ps
+     - 285.2, 224.3 and 191.2 ps
      - reported only
-     - run 20
+     - run 23
    * - largest offset of a ``clk`` port register from the mean arrival, SS
-     - 23.0 ps
+     - 39.7 ps
      - 62.5 ps
-     - run 20
+     - run 23
    * - worst setup at SS through the west, north and AXI ports
-     - +184.6, +139.5 and +1,111.6 ps
+     - +173.6, +46.1 and +1,082.3 ps
      - 0 ps
-     - run 20
+     - run 23
    * - worst hold at FF through the west, north and AXI ports
-     - +15.5, +9.0 and +12.6 ps
+     - +21.0, +34.2 and +13.0 ps
      - 0 ps
-     - run 20
+     - run 23
    * - setup at SS, ``func``
-     - +54.1 ps
+     - +49.3 ps
      - 0 ps
-     - run 20
+     - run 23
    * - hold at FF, ``func`` and ``shift``
-     - +3.6 ps
+     - +5.4 ps
      - 0 ps
-     - run 20
-   * - scan flip-flops in 8 chains
-     - 9,309
+     - run 23
+   * - scan flip-flops in 8 chains, spares included
+     - 9,402
      -
-     - run 20
+     - run 23
    * - chain lengths
-     - 1,319 on chains 0 to 5, 1,314 on chain 6, 81 on chain 7
+     - 1,331 on chains 0 to 5, 1,329 on chain 6, 87 on chain 7
      -
-     - run 20
+     - run 23
+   * - spare cells and ties
+     - 876 and 87, 116.3 um2, reach 20.9 to 23.0 um by kind
+     - 2% of the cell area, 30 um
+     - run 23
    * - power at TT and 800 MHz, sustained workload (estimate)
-     - 55.73 mW, 9.17 mW of it in the placed cells
+     - 56.08 mW, 9.52 mW of it in the placed cells, 0.09 mW of that in the spares
      -
-     - run 20
+     - run 23
    * - static drop on ``VDD`` and ``VSS`` (estimate)
-     - 1.51% and 1.49%, at register-file bank 1
+     - 1.52% and 1.49%, at register-file bank 1
      - 2.5%
-     - run 20
+     - run 23
 
 Hand-off views
 --------------
@@ -300,7 +334,7 @@ clock gates untimed: with ``scan_en`` held at 1, OpenSTA passes no rising edge t
 clock gate whose SE pin is 1, so those registers have no clock there. ``signoff`` times them, and
 the ``shift`` hold figure under `Figures`_ is its figure. The GDS holds the
 SRAM macros as empty cells, because the kit has no layout for them. The last column gives the tool
-that reads each view back, and what it found in run 20 (the same as in runs 09, 10, 12 and 13).
+that reads each view back, and what it found in run 23 (the same as in runs 09, 10, 12, 13 and 20).
 
 .. list-table::
    :header-rows: 1
