@@ -223,3 +223,33 @@ Hold, overflow and DRC are not measured before global routing and the clock tree
      - 0
      - 7,400
      - ``20-release.rst``
+   * - 21
+     - stage experiments: the clock-tree stage of ``98b84c3`` from run 20's placed database, run
+       ten times (threads, ``setarch -R``, beside a load); mirroring taken out
+     - +25.7 and +19.8 at the tree, placement parasitics
+     - 0
+     - +3.6 and +4.9 at the tree
+     - not run
+     - not run
+     - not read
+     - ``21-repeatability.rst``
+   * - 22
+     - clean clone of ``c44315d``, the first with spare cells; stopped in the global-route stage by
+       DPL-0033, FIRM spares without padding
+     - +25.6 at the tree
+     - 0
+     - +5.0 at the tree
+     - not reached
+     - not reached
+     - not read
+     - ``22-spare-padding.rst``
+   * - 23
+     - clean clone of ``e08bb9e``, ``make signoff RECORD=1``: SIGNOFF PASS, every project check
+       passed, every target met; ``signoff run --release`` on its databases
+     - +49.3
+     - 0
+     - +5.4 at FF
+     - 0
+     - 0
+     - 7,562
+     - ``23-release.rst``
