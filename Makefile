@@ -442,3 +442,4 @@ signoff: handoff
 FORCE:
 
 include checks/checks.mk
+include eco/eco.mk
