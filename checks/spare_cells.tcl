@@ -387,7 +387,7 @@ proc connection_faults {block spares} {
       lappend found "$tie_net reaches a port"
     }
     foreach iterm [$net getITerms] {
-      if {![string match spare_${cluster}_* [[$iterm getInst] getName]] || [dict exists $taken [[$iterm getInst] getName]]} {
+      if {![string match spare_${cluster}_* [[$iterm getInst] getName]]} {
         lappend found "$tie_net reaches [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       }
     }

@@ -230,7 +230,9 @@ their plusargs in ``design.json``. Flow runs have a record in ``runs/``.
      - Each cluster holds a strong inverter (``INVx4``) and a strong buffer (``BUFx4f``), and a
        long new net is driven once at its source. One ``INVx4`` gave +43.6 and +53.5 ps in the
        same estimate.
-     - the trial ECO of the ``OPS`` and ``STALLS`` change, timed at SS with extracted parasitics
+     - the trial ECO of the ``OPS`` and ``STALLS`` change, timed at SS with extracted parasitics:
+       -12.4 ps on a stand-in base whose spares lay 20 to 30 um from the decision; not timed on
+       release 1.2's database, where its route did not converge (run 25)
    * - R26
      - The XOR spare was ``XOR2xp5``, which the flow's don't-use list bars (``*xp*``) as too weak,
        so the one barred cell in the block would be a spare.
@@ -244,7 +246,9 @@ their plusargs in ``design.json``. Flow runs have a record in ``runs/``.
      - minor
      - A fix lists the spares that it took, and the check judges only the rest for connections
        and reach.
-     - the spare-cell check on the trial ECO's database
+     - the spare-cell check with a list of one taken spare on run 23's database (CHECK PASS) and
+       with a list that names a register (refused, test ``spare_taken_unknown``); not run on an
+       ECO database, since the trial wrote none on release 1.2 (run 25)
    * - R28
      - All spare flip-flops are on ``clk`` in chains 0 to 6. A fix that needs a register on
        ``s_axi_aclk`` would move a spare's clock pin to an AXI leaf and leave it in a core

@@ -217,3 +217,15 @@ def test_power_table_refuses_unknown_cell():
     assert result.returncode == 1, result.stdout + result.stderr
     assert result.stderr.startswith("power_table: cannot class u_lsu.g_bank[0].u_bank.u_sram"), result.stderr
     assert not table.exists()
+
+
+def test_spare_cells_refuses_unknown_taken_spare():
+    """A fix's list of taken spares that names a register, not a spare."""
+    stitched = database("3_2", "3_3")
+    code, lines, output = run_check(["openroad", "-exit", "-no_init", "-threads", "3", "checks/spare_cells.tcl"],
+                                    {"CHECK_DB": str(stitched), "CHECK_PLACED_DB": str(stitched),
+                                     "CHECK_TAPS_DB": str(database("2_5", "2_6")),
+                                     "CHECK_SPARES_TAKEN": str(CASES / "spare_taken_unknown.txt")})
+    assert code == 2, output
+    assert lines and lines[-1] == "CHECK FAIL", output
+    assert any("which is no spare" in line for line in lines), output
