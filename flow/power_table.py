@@ -201,7 +201,7 @@ def power_sections(table, figures, added):
     flops = table[table["group"] == SPARE_FLOPS]
     lines += [f"Spare cells are the spare gates, flip-flops and ties kept for metal-only fixes ({len(spare)} cells, "
               f"{1e3 * spare['total'].sum():.1f} uW in all, {1e3 * spare['leakage'].sum():.2f} uW of it leakage). "
-              f"The spare flip-flops are clocked by the core clock tree, so their clock-pin power is counted here, "
+              f"The spare flip-flops are clocked by the clock trees, so their clock-pin power is counted here, "
               f"within their {1e3 * flops['internal'].sum():.1f} uW of internal power, and not under flip-flops "
               f"and latches.", ""]
 

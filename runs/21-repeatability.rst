@@ -200,13 +200,13 @@ ran once, without a restart. ``make stage-digests`` gave, in both clones:
      - ``a0f66cb0``
    * - ``5_2_route DEF``
      - ``0092a79a``
-     - not reached
+     - ``0092a79a``
    * - ``5_3_eco DEF``
      - ``d87c266f``
-     - not reached
+     - ``d87c266f``
    * - ``6_final DEF``
      - ``7164bc54``
-     - not reached
+     - ``7164bc54``
 
 Every stage's ``FLW-0010`` line (cells, buffers, SLVT share, utilization, setup, hold), the
 balance buffers (249), the hold buffers (719 and 80 in the tree stage, 619 at global route), the
@@ -215,4 +215,25 @@ route (267) were the same in both logs, through the global-route stage. Run 24's
 matched run 23's after an 11-minute ``SIGSTOP`` in the middle of it, so that stage takes no
 decision on elapsed time.
 
-RESULT_TAIL
+The same held after global route. Both detailed routes went through the same violation counts
+(17,355, 2,570, 1,762, 80, 2, 2, 0), both routed databases read setup -4.7 ps and hold -0.7 ps
+extracted, and both ECO stages made the same 4,130 swaps with 47 taken back, the same 4 resizes
+and 1 hold buffer, rerouted the same 28 nets and ended at +46.1 and +5.4 ps. The final netlists
+(``6_final.v``) have the same sum, and so does every stage's DEF to ``6_final``. The logs' stage
+lines (``FLW-0010``, the balance and latency passes, the hold and repair buffers, the ECO's
+lines) are the same from the first stage to the last.
+
+Run 24 went as far as ``make final``. Its sign-off and hand-off views were not run, for lack of
+time after the kernel stopped it three times; its final database is the same as run 23's, which
+signoff passed. Run 23 and run 24 ran on one machine, so no run of this commit on another machine
+was compared.
+
+Result
+------
+
+The flow repeats from the same commit at a fixed thread count, stage by stage, on one machine,
+with a different folder, beside a load and after a pause. The one command found to differ
+between runs of one input, ``optimize_mirroring``, is out of the flow, and no setting of the
+command was needed. No spread was left to hold by margin, so the targets of release 1.2 are
+judged on run 23's figures alone; the ``clk`` skew's 6 ps under its limit is a margin of that
+layout (``runs/23-release.rst``).

@@ -253,3 +253,25 @@ Hold, overflow and DRC are not measured before global routing and the clock tree
      - 0
      - 7,562
      - ``23-release.rst``
+   * - 24
+     - second clean clone of ``e08bb9e`` beside run 23, for repeatability; killed three times by
+       the kernel (out of memory) in its detailed route and taken on from its saved stages to
+       ``make final``; every stage's DEF and the final netlist equal run 23's
+     - +46.1 after the ECO, extracted
+     - 0
+     - +5.4 after the ECO, extracted
+     - 0
+     - 0
+     - not read
+     - ``21-repeatability.rst``
+   * - 25
+     - metal-only ECO trial of the ``OPS`` and ``STALLS`` fix, not released: on a stand-in base,
+       frozen and equiv passed, setup and routing failed; on run 23's database the route did not
+       converge
+     - -12.4 on the stand-in
+     - not read
+     - not read
+     - not run
+     - 20 on the stand-in, 12 unconverged on run 23's database
+     - not read
+     - ``25-eco-trial.rst``

@@ -8,62 +8,65 @@ load-store unit on an 8 KB data memory that the fabric fills and drains. The reg
 holds eight vectors per thread in four 64x64 two-port macros, and the data memory is four
 256x64 macros. An AXI4-Lite port at 400 MHz holds the control and performance registers.
 
-![Routed block of run 20, registers coloured by unit](runs/20-release.png)
+![Routed block of run 23, registers coloured by unit and spare cells in black](runs/23-release.png)
 
-Release 1.1 is the current release: commit `98b84c3`, signed off by run 20, a `make signoff
-RECORD=1` from a clean clone with the locked copy beside it, which ran through once in 1 h 25
-min to SIGNOFF PASS (28 checks passed) with every project check passing and `signoff/pending`
-empty; `signoff run --release` on its databases gave SIGNOFF PASS as well (see Release 1.1). It
-lowers the power that the design controls from 12.15 to 9.17 mW and the clock network's from
-4.70 to 2.63 mW at TT on the unchanged workload (estimates), at release 1.0's outline of
-163.688 x 130.950 um and clock, with every target of release 1.0 still met. Release 1.0, commit
-`dac7c22`, signed off by runs 12 and 13, stays buildable from its commit (see Release 1.0). The
-RTL is frozen from commit `988dc6a`, with two later changes: `RUN` registered in the issue unit
-(`2060cc8`), which a report called for, and six clock gates in the issue unit for release 1.1
-(`4c65086`), reviewed first (design review rows R19 to R23).
+Release 1.2 is the current release: commit `e08bb9e`, signed off by run 23, a `make signoff
+RECORD=1` from a clean clone with the locked copy beside it, which ran through once to SIGNOFF
+PASS (28 checks passed) with every project check passing and `signoff/pending` empty;
+`signoff run --release` on its databases gave SIGNOFF PASS as well (see Release 1.2). It keeps
+release 1.1's function, outline, clock and targets, and adds 963 spare cells and ties for
+metal-only fixes, on a flow that gives the same databases from the same commit: a second clean
+run of `e08bb9e` (run 24) matched run 23 stage for stage (`runs/21-repeatability.rst`). Release
+1.1, commit `98b84c3` (run 20), and release 1.0, commit `dac7c22` (runs 12 and 13), stay
+buildable from their commits. The RTL is frozen from commit `988dc6a`, with two later changes:
+`RUN` registered in the issue unit (`2060cc8`), which a report called for, and six clock gates
+in the issue unit for release 1.1 (`4c65086`), reviewed first (design review rows R19 to R23).
 
 ## Targets and results
 
-Figures are from run 20 (`runs/20-release.rst`), the `make signoff RECORD=1` run of commit
-`98b84c3` from a clean clone, timed by `signoff` with extracted parasitics, unless the row
-names another run; the last column gives release 1.0's figure (run 12, repeated by run 13). The
-SRAM macros have typical-only views, so paths through them, power and IR drop are estimates.
+Figures are from run 23 (`runs/23-release.rst`), the `make signoff RECORD=1` run of commit
+`e08bb9e` from a clean clone, timed by `signoff` with extracted parasitics, unless the row names
+another run; the last column gives release 1.1's figure (run 20). The SRAM macros have
+typical-only views, so paths through them, power and IR drop are estimates.
 
-| target | limit | measured | run | release 1.0 |
+| target | limit | measured | run | release 1.1 |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns | setup WNS +54.1 ps (release 1.1 target: +25 ps) | 20 | +69.0 ps |
-| hold at FF | 0 ps | +3.6 ps; TT +12.4 ps, SS +20.4 ps | 20 | +4.9 ps |
-| AXI clock, synchronous to the core clock | 2.5 ns | met in the same run | 20 | met |
-| scan shift | 100 MHz | setup +7.44 ns; hold as in `func` | 20 | +7.38 ns |
-| insertion delay, skew at SS | 350 ps, 80 ps | `clk` 309.4 ps and 60.4 ps, `s_axi_aclk` 305.5 ps and 4.2 ps (project check, SPEF read back) | 20 | 333.6 and 61.4 ps, 284.4 and 1.9 ps |
-| port-register offset of `clk` from the mean | 62.5 ps | 23.0 ps at SS | 20 | 16.1 ps |
-| west port budget (op input, scalar return, `rst_n`) | 500 ps | worst setup +184.6 ps, hold +15.5 ps (`make port-margins`) | 20 | +125.1 and +24.7 ps |
-| north port budget (fill, drain) | 625 ps | worst setup +139.5 ps, hold +9.0 ps | 20 | +130.3 and +19.9 ps |
-| AXI port budget | 1,000 ps | worst setup +1,111.6 ps, hold +12.6 ps | 20 | +1,127.7 and +12.0 ps |
-| outline, width to height | 1.25:1 | 1.2500, die 163.688 x 130.950 um (21,435 um2), frozen | 20 | the same |
-| starting utilization | 53% | 52.63% (project check) | 20 | 52.67% |
-| signal layers | M1 to M7 | routed on M2 to M7, 0 DRC, LVS and routing checks pass | 20 | the same |
-| static IR drop per rail | 2.5% | 1.51% (estimate) | 20 | 1.52% |
-| SLVT share of cells | 28% | 2.32% | 20 | 15.75% |
-| clock-pin slew at TT | 60 ps | 41.8 ps | 20 | 49.6 ps |
-| data slew | 320 ps (Liberty) | 291.9 ps at FF, 290.6 ps at SS, on a logic pin | 20 | 278.3 ps at SS |
-| accumulate loop at SS, one cycle | 0 ps | +227.2 ps (SPEF read back), 18 cells deep, 640 registers with their RTL names in the RTL, the synthesized netlist and the final database | 20 | +394.7 ps, 17 cells |
-| MAC busy share, sustained four-thread workload | 85% | 100.0% | bench `+test=workload`, run 20 | 100.0% |
-| load to chain, no bank conflict | 8 cycles | 6 cycles | bench `+test=chain`, run 20 | 6 cycles |
-| planned size | 51,000 cells | 46,537 after synthesis, 48,650 routed | 20 | 46,762 and 50,809 |
-| power the design controls at TT, workload (`power_mw` less `macro_power_mw`) | 10.3 mW (release 1.1) | 9.17 mW (estimate) | 20 | 12.15 mW |
-| clock network power at TT, workload (`clock_power_mw`) | 3.5 mW (release 1.1) | 2.63 mW (estimate) | 20 | 4.70 mW |
-| power at TT, sustained workload (`power_mw`) | | 55.73 mW (estimate), 46.56 mW of it the SRAM models and the specification's SRAM power | 20 | 58.71 mW |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns | setup WNS +49.3 ps (target +25 ps) | 23 | +54.1 ps |
+| hold at FF | 0 ps | +5.4 ps; TT +9.1 ps, SS +16.3 ps | 23 | +3.6 ps |
+| AXI clock, synchronous to the core clock | 2.5 ns | met in the same run | 23 | met |
+| scan shift | 100 MHz | setup +7.42 ns; hold as in `func` | 23 | +7.44 ns |
+| insertion delay, skew at SS | 350 ps, 80 ps | `clk` 308.8 ps and 74.0 ps, `s_axi_aclk` 306.2 ps and 5.4 ps (project check, SPEF read back) | 23 | 309.4 and 60.4 ps, 305.5 and 4.2 ps |
+| port-register offset of `clk` from the mean | 62.5 ps | 39.7 ps at SS | 23 | 23.0 ps |
+| west port budget (op input, scalar return, `rst_n`) | 500 ps | worst setup +173.6 ps, hold +21.0 ps (`make port-margins`) | 23 | +184.6 and +15.5 ps |
+| north port budget (fill, drain) | 625 ps | worst setup +46.1 ps, hold +34.2 ps | 23 | +139.5 and +9.0 ps |
+| AXI port budget | 1,000 ps | worst setup +1,082.3 ps, hold +13.0 ps | 23 | +1,111.6 and +12.6 ps |
+| outline, width to height | 1.25:1 | 1.2500, die 163.688 x 130.950 um (21,435 um2), frozen | 23 | the same |
+| starting utilization | 53% | 52.63% (project check); 53.19% with the spares (spare-cell check) | 23 | 52.63% |
+| signal layers | M1 to M7 | routed on M2 to M7, 0 DRC, LVS and routing checks pass | 23 | the same |
+| static IR drop per rail | 2.5% | 1.52% (estimate) | 23 | 1.51% |
+| SLVT share of cells | 28% | 2.14% | 23 | 2.32% |
+| clock-pin slew at TT | 60 ps | 50.9 ps | 23 | 41.8 ps |
+| accumulate loop at SS, one cycle | 0 ps | +202.9 ps (SPEF read back), 18 cells deep, 640 registers with their RTL names in the RTL, the synthesized netlist and the final database | 23 | +227.2 ps, 18 cells |
+| MAC busy share, sustained four-thread workload | 85% | 100.0% | bench `+test=workload`, run 23 | 100.0% |
+| load to chain, no bank conflict | 8 cycles | 6 cycles | bench `+test=chain`, run 23 | 6 cycles |
+| planned size | 51,000 cells | 46,537 after synthesis, 50,194 routed | 23 | 46,537 and 48,650 |
+| power the design controls at TT, workload (`power_mw` less `macro_power_mw`) | 10.3 mW | 9.52 mW (estimate), 0.09 mW of it the spare cells | 23 | 9.17 mW |
+| clock network power at TT, workload (`clock_power_mw`) | 3.5 mW | 2.76 mW (estimate) | 23 | 2.63 mW |
+| power at TT, sustained workload (`power_mw`) | | 56.08 mW (estimate), 46.56 mW of it the SRAM models and the specification's SRAM power | 23 | 55.73 mW |
+| spare cells, share of the standard-cell area | 2% | 876 spares and 87 ties, 116.3 um2, 1.54% | 23 | none |
+| spare reach by kind, Manhattan | 30 um | 20.9 to 23.0 um; 18.0 um for the AXI flip-flops | 23 | none |
+| repeatability, two clean runs of one commit | the same databases | equal stage by stage (see Release 1.2) | 23, 24 | not repeated (runs 16 and 20 against 17 to 19) |
 
 ## Status
 
 The lists were written for release 1.0 (runs 12 and 13); where a figure has moved, release
-1.1's run 20 is named beside it.
+1.1's run 20 or release 1.2's run 23 is named beside it.
 
 Closed:
 
 - specification, interface, microarchitecture and integration notes, design review table (R1
-  to R23; R19 to R23 for the issue unit's clock gates of release 1.1);
+  to R29; R19 to R23 for the issue unit's clock gates of release 1.1, R24 to R29 for the spare
+  cells of release 1.2);
 - Python reference model with limit tests, and generated bench cases;
 - RTL of every unit with unit benches, and the top-level testbench, whose twelve runs pass,
   with mutants (30 of 30, and 18 of 20 in control logic; run 20: 30 of 30 and 19 of 20) and
@@ -109,7 +112,19 @@ Closed:
   six clock gates in the issue unit and the SLVT-to-LVT recovery on the routed database; run 20,
   a clean run, gave SIGNOFF PASS with every project check passing and every target met, with
   9.17 mW controlled by the design and 2.63 mW of clock power (estimates), and `signoff run
-  --release` on it gave SIGNOFF PASS (see Release 1.1).
+  --release` on it gave SIGNOFF PASS (see Release 1.1);
+- release 1.2, spare cells for metal-only fixes: 87 clusters of LVT spares with their ties,
+  planned in the specification (section Spare cells) and reviewed before they entered the flow
+  (R24 to R29); the spare-cell check holds their count, area, reach, places and ties on every
+  full run; run 23 gave SIGNOFF PASS with every project check passing and every target met;
+- a repeatable sign-off: the mirroring pass flipped a different handful of cells in each run,
+  and every later stage then routed apart; without it the clock-tree stage wrote the same
+  database in every experiment, and runs 23 and 24, two clean runs of `e08bb9e`, gave the same
+  databases stage by stage (`runs/21-repeatability.rst`);
+- the ECO stage's setup repair to 35 ps by sizing and swapping only, and its class of nets taken
+  off by the incremental global route, ran in a clean run: in run 23 it made 4 cells larger or
+  faster, added 1 hold buffer and rerouted 28 nets (7 taken off by the global route, 0 others),
+  from -4.7 to +46.1 ps of setup and -0.7 to +5.4 ps of hold, extracted.
 
 Open:
 
@@ -134,26 +149,29 @@ Open:
 - the far reservations' reset branch of the issue unit (`rtl/vpu_issue.sv`, line 1076), added
   with release 1.1's clock gates, is not reached by the locked bench (99.78% of lines and
   99.81% of branches in run 20), and the bench may not change in this release;
-- the global route is not the same on every machine: runs 16 and 20 took one route, runs 17 to
-  19 another on the same inputs, with setup at global route +30.6 ps against +6.3 and +26.2 ps;
-  the ECO stage now repairs setup to 35 ps on the routed database, but the cause was not traced;
-- the ECO stage's setup repair to 35 ps and its class of nets taken off by the incremental
-  global route (`98b84c3`) have run in no completed clean run: run 20 needed no ECO. The trial on run 17's database stopped on 8 rerouted nets before that class existed;
-- after release 1.1, `flow/eco.tcl` counts setup under the ECO's aim of 35 ps as a miss
-  (before, only negative setup sent a database into the repair), and its setup repair only
-  sizes and swaps cells: with buffer removal allowed it stopped on run 20's routed database
-  with RSZ-0074. A trial of the stage on a copy of run 20's routed database, with the aim raised
-  to 60 ps to make it act, then passed: 2 VT swaps and 5 hold buffers, 0 routing violations, 29
-  nets rerouted (5 of them taken off by the incremental global route, 0 others), setup +66.9
-  ps and hold +5.3 ps extracted. No clean run has used these changes yet
-  (`runs/20-release.rst`);
+- the repeatability was shown on one machine: runs 23 and 24 and the stage experiments ran on
+  the same machine, and no run of `e08bb9e` has been made on another. Runs 16 and 20, made on
+  two machines before the mirroring pass was taken out, took one route, and runs 17 to 19
+  another, which fits the mirroring pass's run-to-run choice but was not shown to be it;
+- the `clk` skew at SS is 74.0 ps in run 23, 6.0 ps under the limit (60.4 ps in run 20); the
+  tree is built the same in every run, but the margin is small, and the balance still leaves
+  nodes up to one step early;
+- the north port's setup margin fell from +139.5 ps (run 20) to +46.1 ps (run 23) on the
+  `fill_valid` path into `u_lsu.hold_wanted_q`, which is also the block's worst setup path;
 - the clock latency pass's resize step has run only in a trial (a 322 ps limit on run 14's
   database); runs 16 and 20 needed only balance buffers out;
 - a plain OpenSTA read of the `shift` hand-off constraints leaves the registers behind the
   clock gates untimed (the integration notes, Hand-off views); `signoff` times them;
-- `OPS` and `STALLS` count their event one cycle late; the interface document now states it;
+- `OPS` and `STALLS` count their event one cycle late; the interface document states it. The
+  metal-only fix that makes them count in their own cycle has been tried on run 23's database
+  and is not released (see Release 1.2, metal-only ECO trial);
 - the wire-decoding loops of the ECO stage repeat one pattern twice (`duplicates`), kept as
-  they are since runs 10 and 12 ran them.
+  they are since runs 10 and 12 ran them;
+- the metal-only ECO is not proven on release 1.2's database: its route left violations beside
+  the taken spares, on the stand-in and on run 23's database, and the fix's timing there is
+  not known (`runs/25-eco-trial.rst`); a taken spare flip-flop's scan handling has not run;
+- the spare flip-flops hold scan links with little hold margin (+5.4 ps from `spare_24_flop_0`,
+  the block's worst hold path in run 23).
 
 ## Release 1.0
 
@@ -186,6 +204,109 @@ make signoff
 runs `signoff` and the project's checks; on eight threads it took 2 h 41 min in run 12 and
 3 h 50 min on run 13's slower machine. `signoff run signoff/vpu.toml --release` then judges the
 result.
+
+## Release 1.2
+
+Release 1.2 is built from commit `e08bb9e`. It is the tape-out base for late fixes: the same
+function, outline, clock and targets as release 1.1, with spare cells in the base layers so that
+a functional fix can go in by metal only, built by a flow that gives the same databases from the
+same commit. The testbench and its cases are locked and unchanged, and `macros/` is unchanged
+against release 1.0 (`git diff dac7c22 e08bb9e -- macros/` is empty).
+
+Run 23 (`runs/23-release.rst`) signed it off: `make signoff RECORD=1` in a clean clone of
+`e08bb9e`, with the locked copy beside it, started once and not restarted, ran through in 2 h
+4 min on twelve threads, beside run 24, to
+
+    SIGNOFF PASS vpu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with every project check passing and `signoff/pending` empty; `record` renewed
+`runs/signoff.csv`. `make port-margins` then gave the port figures of the targets table, and
+`signoff run signoff/vpu.toml --release -j 12` on run 23's databases gave:
+
+    SIGNOFF PASS vpu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+in 25 min beside other runs; the release bars judged `record` too, and `runs/signoff.csv`
+agreed with the run in all 16 items.
+
+What changed against release 1.1:
+
+1. spare cells (`8764aac`, `e08bb9e`), planned in the specification (section Spare cells) and
+   reviewed first (design review R24 to R29): 87 clusters of an inverter, a strong inverter, a
+   strong buffer, two NAND2, two NOR2, an XOR2, an AO22 and a scan flip-flop, all LVT, with a
+   tie each, on a 20 x 21.4 um grid and a second grid over issue, the control registers and the
+   LSU; the control area's six clusters hold a flip-flop on `s_axi_aclk` as well. Gate inputs
+   are tied low and outputs open, the flip-flops are on the trees and the chains, and the spares
+   are kept from repair and FIRM after legalization;
+2. the spare-cell check (`c44315d`), and the spares as a class of their own in the power table
+   and the picture;
+3. the mirroring pass taken out of the placement and clock-tree stages (`b3a0264`): it flipped
+   a different two to four cells in each run, which sent every later stage on another route;
+4. `make stage-digests`, the sums of the netlist, each stage's DEF and the routing guides, to
+   compare two runs stage by stage (`8764aac`, `4f4fb2f`).
+
+What it gained, and what it cost (estimates where the SRAM views count):
+
+| figure | target | release 1.1 (run 20) | release 1.2 (run 23) |
+|---|---|---|---|
+| spare cells | | none | 876 spares and 87 ties, 116.3 um2, 1.54% of the standard cells |
+| spare reach by kind | 30 um | | 20.9 to 23.0 um; AXI flip-flops 18.0 um |
+| two clean runs of one commit | the same databases | runs 16 and 20 against runs 17 to 19 | runs 23 and 24 equal stage by stage |
+| setup at SS | +25 ps | +54.1 ps | +49.3 ps |
+| hold at FF | 0 ps | +3.6 ps | +5.4 ps |
+| `clk` insertion and skew at SS | 350, 80 ps | 309.4, 60.4 ps | 308.8, 74.0 ps |
+| power the design controls, TT, workload | 10.3 mW | 9.17 mW | 9.52 mW, 0.09 mW of it the spares |
+| `clock_power_mw` | 3.5 mW | 2.63 mW | 2.76 mW |
+| cells after synthesis and routing | | 46,537, 48,650 | 46,537, 50,194 |
+| routed cell area | | 7,400.3 um2 | 7,561.8 um2 |
+
+Every target of release 1.1 is still met. The `clk` skew and the north port's setup margin came
+closer to their limits; both are under Status, Open.
+
+Repeatability (`runs/21-repeatability.rst`). The first stage whose database differed between
+runs of one input was the clock-tree stage, and the command in it `optimize_mirroring`, its last
+placement step: from run 20's placed database it flipped a different two to four cells in each
+of six runs (12 threads twice, 1 thread, `setarch -R` twice), while the tree and every figure
+repeated. A flipped cell moves its pins, so every later stage routed differently. The flow no
+longer runs it (`b3a0264`), and the stage then wrote the same database on 12 threads twice, on
+one thread, beside a full flow run and with `setarch -R`. Runs 23 and 24, two clean runs of `e08bb9e` on
+one machine, gave the same netlist (path attributes aside), the same routing guides, the same DEF
+at every stage from `2_1_scan` to `6_final`, the same final netlist and the same figures at every
+stage, although run 24 shared the machine with run 23, was paused for 11 minutes in its global
+route and was taken on three times from its saved stages after the kernel stopped its detailed
+route for memory. Run 24 went as far as `make final`: its sign-off was not run, so `signoff`'s
+figures were not compared, but it would read the same final database. No spread was left to hold
+by margin.
+
+Metal-only ECO trial. The fix that makes `OPS` and `STALLS` count their event in its own cycle
+was tried as a metal-only ECO on run 23's database, by `make eco-trial`, apart from `make
+signoff`, and is not part of release 1.2: the patch, the change list, the ECO script and its own sign-off configuration are in `eco/`,
+`flow/metal_eco.tcl` and `signoff/vpu_eco_ops_stalls.toml`, and the record is
+`runs/25-eco-trial.rst`. The patched testbench passes on the patched RTL and fails on the
+unpatched one. On a stand-in base (release 1.1's database with two spare clusters in its fill),
+`frozen` (0 cells added, removed, moved or resized) and `equiv` against the re-synthesized
+patched RTL passed, but setup missed by 12.4 ps on the `STALLS` enable and the route left 20
+corner-spacing violations against the held wires. On run 23's database the route of the 64
+touched nets did not converge (12 violations beside `spare_10`), so no ECO database was written
+and its `frozen`, `equiv`, routing, DRC and timing were not run. The routing of a metal-only
+change is open.
+
+To rebuild release 1.2, with the tools below, and the locked copy of the limits beside the
+checkout for `lock`:
+
+```
+git checkout e08bb9e
+make signoff RECORD=1 NUM_CORES=12 SIGNOFF_CORES=12
+make port-margins
+signoff run signoff/vpu.toml --release -j 12
+```
+
+On this machine (15 cores, 48 GB) run 23 took 2 h 4 min beside run 24, with a peak of 27.2 GB in
+the ECO stage's detailed route (run 20, alone, took 1 h 25 min). Run nothing else that routes
+beside it: run 24's detailed route was stopped twice by the kernel, out of memory, beside run
+23's ECO route and sign-off. Commits
+after `e08bb9e` change records, documents, the metal-only ECO trial, `make stage-digests` and
+the spare-cell check's reading of a fix's list of taken spares; none changes a stage of the
+flow.
 
 ## Release 1.1
 
