@@ -166,7 +166,9 @@ Open:
   metal-only fix that makes them count in their own cycle has been tried on run 23's database
   and is not released (see Release 1.2, metal-only ECO trial);
 - the wire-decoding loops of the ECO stage repeat one pattern twice (`duplicates`), kept as
-  they are since runs 10 and 12 ran them;
+  they are since runs 10 and 12 ran them; `flow/metal_eco.tcl` repeats the ECO stage's net
+  listing and wire decoding (`duplicates --change --base 4a6273b`), and two of its own loops
+  share a shape, left as they are after the trial;
 - the metal-only ECO is not proven on release 1.2's database: its route left violations beside
   the taken spares, on the stand-in and on run 23's database, and the fix's timing there is
   not known (`runs/25-eco-trial.rst`); a taken spare flip-flop's scan handling has not run;
