@@ -408,7 +408,8 @@ took 1.65 times run 12's, commit `b08d5d8` passed the same way, alone on the mac
 empty `HOME`, alone on the machine, in 1,362 s (22.7 minutes); the mutants took 1,172 s. On the 15-core
 machine of run 20, `bash .ci/run` with an empty `HOME` in a clean clone of commit `ab8c2fb`, with
 the locked copy beside it and nothing else running, passed in 806 s (13.4 minutes); the mutants
-set the time there too.
+set the time there too. On run 23's machine, the same run at commit `f81a0d6`, with the spare
+cells in the flow and the spare-cell tests, passed in 757 s (12.6 minutes).
 
 Other targets:
 
