@@ -383,9 +383,10 @@ $(FLOW)/reports/clock_tree_cells_%.txt: $(FLOW)/%.odb flow/clock_tree_cells.tcl
 	DATABASE=$< REPORT=$@ $(OPENROAD) flow/clock_tree_cells.tcl > $(LOGS)/clock_tree_cells_$*.log 2>&1
 
 # STAGE DIGESTS
-# A checksum of the netlist, of each stage database's DEF and of the routing guides, so that two
-# runs of one commit can be compared stage by stage. The netlist's source attributes name the
-# checkout's path, so they are left out of its sum.
+# A checksum of the netlist, of each stage database's DEF, of the routing guides and of the GDS
+# without its dates (flow/gds_digest.py), so that two runs of one commit can be compared stage by
+# stage. The netlist's source attributes name the checkout's path, so they are left out of its
+# sum.
 .PHONY: stage-digests
 stage-digests:
 	@mkdir -p $(FLOW)/reports $(FLOW)/digests
@@ -395,7 +396,8 @@ stage-digests:
 	    openroad -exit -no_init flow/stage_digest.tcl > $(LOGS)/stage_digest.log 2>&1 || { tail -n 5 $(LOGS)/stage_digest.log; exit 1; }; \
 	done
 	cd $(FLOW) && { echo "$$(sed 's/(\* src = "[^"]*" \*)//' 1_synth.v | md5sum | cut -d' ' -f1)  1_synth.v without source attributes"; \
-	  md5sum $(if $(wildcard $(FLOW)/5_1_grt.guide),5_1_grt.guide) digests/*.def; } | tee reports/stage_digests.txt
+	  md5sum $(if $(wildcard $(FLOW)/5_1_grt.guide),5_1_grt.guide) digests/*.def; \
+	  $(if $(wildcard $(FLOW)/6_final.gds),python3 $(PROJECT_DIR)/flow/gds_digest.py 6_final.gds;) } | tee reports/stage_digests.txt
 
 clean-flow:
 	rm -rf $(FLOW)

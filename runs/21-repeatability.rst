@@ -223,16 +223,30 @@ and 1 hold buffer, rerouted the same 28 nets and ended at +46.1 and +5.4 ps. The
 lines (``FLW-0010``, the balance and latency passes, the hold and repair buffers, the ECO's
 lines) are the same from the first stage to the last.
 
-Run 24 went as far as ``make final``. Its sign-off and hand-off views were not run, for lack of
-time after the kernel stopped it three times; its final database is the same as run 23's, which
-signoff passed. Run 23 and run 24 ran on one machine, so no run of this commit on another machine
-was compared.
+Run 24 went as far as ``make final`` in that session, for lack of time after the kernel stopped
+it three times. In a later session its clone was taken on from its saved final database with the
+same command, ``make signoff RECORD=1 NUM_CORES=12 SIGNOFF_CORES=12`` (28 min 51 s, 8.6 GB
+peak), which made the GDS, the hand-off views, the sign-off and the project checks, and nothing
+before them. Against run 23:
+
+- ``signoff``: SIGNOFF PASS, 28 passed, as in run 23; all 93 figures of its report are equal
+  except ``rtl_simulation_s`` (1.033 against 1.185 s), a run time; the ``runs/signoff.csv`` that
+  its ``RECORD=1`` wrote is byte for byte run 23's;
+- the project checks: all nine ended CHECK PASS, and the 55 ``FIGURE`` lines of the eight
+  checks with figures (accumulate loop, clock tree, four-state, load to chain, scan flush,
+  SLVT share, spare cells, utilization) are equal;
+- the GDS: the two streams differ only in the dates of their 192 library and structure headers;
+  with those set to zero (``flow/gds_digest.py``, now part of ``make stage-digests``) their sums
+  are equal (``7ff034ac``).
+
+Run 23 and run 24 ran on one machine for every stage up to ``6_final``, so no run of this commit
+on another machine was compared.
 
 Result
 ------
 
-The flow repeats from the same commit at a fixed thread count, stage by stage, on one machine,
-with a different folder, beside a load and after a pause. The one command found to differ
+The flow repeats from the same commit at a fixed thread count, stage by stage and in signoff's
+figures, on one machine, with a different folder, beside a load and after a pause. The one command found to differ
 between runs of one input, ``optimize_mirroring``, is out of the flow, and no setting of the
 command was needed. No spread was left to hold by margin, so the targets of release 1.2 are
 judged on run 23's figures alone; the ``clk`` skew's 6 ps under its limit is a margin of that

@@ -229,3 +229,43 @@ def test_spare_cells_refuses_unknown_taken_spare():
     assert code == 2, output
     assert lines and lines[-1] == "CHECK FAIL", output
     assert any("which is no spare" in line for line in lines), output
+
+
+# GDS DIGEST
+def gds_stream(year, endlib=True):
+    """A GDS stream of one empty structure, written in the given year."""
+    def record(kind, payload=b""):
+        return (4 + len(payload)).to_bytes(2, "big") + kind.to_bytes(2, "big") + payload
+    dates = b"".join(value.to_bytes(2, "big") for value in (year, 1, 2, 3, 4, 5) * 2)
+    stream = (record(0x0002, (600).to_bytes(2, "big")) + record(0x0102, dates) + record(0x0206, b"LIB\0")
+              + record(0x0502, dates) + record(0x0606, b"TOP\0") + record(0x0700))
+    return stream + (record(0x0400) if endlib else b"")
+
+
+def gds_digest(path):
+    return subprocess.run([sys.executable, "flow/gds_digest.py", str(path)], cwd=ROOT, capture_output=True,
+                          text=True, timeout=60)
+
+
+def test_gds_digest_ignores_dates_only():
+    SCRATCH.mkdir(parents=True, exist_ok=True)
+    sums = []
+    for year in (2025, 2026):
+        path = SCRATCH / f"dated_{year}.gds"
+        path.write_bytes(gds_stream(year))
+        result = gds_digest(path)
+        assert result.returncode == 0, result.stdout + result.stderr
+        sums.append(result.stdout.split()[0])
+    assert sums[0] == sums[1]
+    renamed = SCRATCH / "renamed.gds"
+    renamed.write_bytes(gds_stream(2025).replace(b"TOP\0", b"BOT\0"))
+    assert gds_digest(renamed).stdout.split()[0] != sums[0]
+
+
+def test_gds_digest_refuses_cut_stream():
+    SCRATCH.mkdir(parents=True, exist_ok=True)
+    path = SCRATCH / "cut.gds"
+    path.write_bytes(gds_stream(2025, endlib=False))
+    result = gds_digest(path)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "no ENDLIB record" in result.stderr, result.stderr
