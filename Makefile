@@ -86,7 +86,7 @@ $(HASH)/5_2_route.md5: $(HASH)/5_1_grt.md5 FORCE
 	$(call hash,$< $(COMMON_TCL) flow/detail_route.tcl)
 
 $(HASH)/5_3_eco.md5: $(HASH)/5_2_route.md5 FORCE
-	$(call hash,$< $(COMMON_TCL) flow/extract.tcl flow/eco.tcl flow/power_recovery.tcl)
+	$(call hash,$< $(COMMON_TCL) flow/extract.tcl flow/reroute.tcl flow/eco.tcl flow/power_recovery.tcl)
 
 $(HASH)/6_final.md5: $(HASH)/5_3_eco.md5 FORCE
 	$(call hash,$< $(COMMON_TCL) flow/finish.tcl)

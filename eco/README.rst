@@ -40,14 +40,17 @@ before anything is changed.
 
 ``flow/metal_eco.tcl`` applies the list to the base. For each gate it takes the free spare of
 its kind that lies nearest to the drivers of its inputs and to the pins that move onto its
-output, moves the inputs from the tie net, and connects the output. Only the touched nets are
-routed again, together with other nets' M1 and M2 wires over a taken spare. They are routed in
-a session of their own, in which every other net is held as special wires. The script stops if
-a cell of the base moved or changed, if a held wire changed, or if routing leaves a violation.
-Note that the detailed router does not check corner spacing against special wires, so the
-sign-off routing check can still find a new wire ending too close to a held one on M1 to M3. It writes ``6_eco.odb``, ``.def``, ``.v`` and ``.gds``, a report of
-the spares taken, the nets routed again and the extracted timing at SS and FF, and the list of
-spares taken (``reports/NAME_spares.txt``) for the spare-cell check.
+output, moves the inputs from the tie net, and connects the output. The touched nets are
+routed again in the base's own database, fill included, together with other nets' M1 and M2
+wires over the spares of the clusters used, whose tie nets are routed again too, and any net
+with a pin connection split on a gcell line (``flow/reroute.tcl``, shared with the ECO stage).
+Every other wire is handed to the detailed router as FIXED, so that the new wires are checked
+against it by every rule and none of it moves. The script stops if a cell of the base moved or
+changed, if a held wire changed, or if routing leaves a violation. It writes ``6_eco.odb``,
+``.def``, ``.v`` and ``.gds``, a report of the spares taken, the nets routed again and the
+extracted timing at SS and FF, and the list of spares taken (``reports/NAME_spares.txt``). The
+route takes about 20 minutes and 27 GB at 12 threads on this block: run nothing else that
+routes beside it.
 
 A spare flip-flop has only QN, which drives the next flip-flop's SI. When one is taken, QN
 stays on that scan net and the fix's loads join it, so every chain keeps its length and order.
@@ -58,10 +61,12 @@ Running a fix
 
 ``make eco-trial`` copies the working files to ``build/eco/NAME/src``, applies the patch,
 synthesizes the patched RTL with the copy's own synthesis rule into ``build/eco/NAME/flow``,
-runs the patched bench there, runs the ECO on ``build/flow/6_final.odb`` and then signoff with
-the fix's configuration from inside the copy. The report goes to
-``build/signoff/vpu_eco_NAME``. ``ECO_BASE`` names another base and ``ECO_CORES`` sets the
-threads. The target is not part of ``make signoff``.
+runs the patched bench there, runs the ECO on ``build/flow/6_final.odb``, runs the project's
+spare-cell check on the ECO's database with the list of spares taken, and runs signoff with the
+fix's configuration from inside the copy. The report goes to ``build/signoff/vpu_eco_NAME``.
+``ECO_BASE`` names another base (its folder must hold the base's ``3_4_placed.odb`` and
+``2_5_taps.odb`` for the spare check) and ``ECO_CORES`` sets the threads. The target is not
+part of ``make signoff``.
 
 The configuration freezes the ports, pins, pin order, outline, placement, clock tree and the
 base layers, and the power layers V7 to M9. Its goals hold the cells added, removed, moved and

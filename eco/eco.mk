@@ -17,7 +17,7 @@ ECO_FILES = $(wildcard $(shell git ls-files -co --exclude-standard))
 
 .PHONY: eco-trial eco-layout
 
-eco-trial: $(ECO_DIR)/signoff.done
+eco-trial: $(ECO_DIR)/signoff.done $(ECO_DIR)/spares.done
 
 eco-layout: $(ECO_DIR)/6_eco.odb
 
@@ -49,7 +49,7 @@ $(ECO_DIR)/bench.done: $(ECO_SRC)/.patched
 # LAYOUT
 $(ECO_HASH)/layout.md5: FORCE
 	@mkdir -p $(ECO_HASH)
-	$(call hash,$(ECO_BASE) eco/$(ECO_NAME).changes $(COMMON_TCL) flow/metal_eco.tcl,$(ECO_BASE))
+	$(call hash,$(ECO_BASE) eco/$(ECO_NAME).changes $(COMMON_TCL) flow/reroute.tcl flow/metal_eco.tcl,$(ECO_BASE))
 
 $(ECO_DIR)/6_eco.odb: $(ECO_HASH)/layout.md5 | $(REGFILE_LIB)
 	@mkdir -p $(ECO_DIR)/logs
@@ -58,9 +58,24 @@ $(ECO_DIR)/6_eco.odb: $(ECO_HASH)/layout.md5 | $(REGFILE_LIB)
 	  ECO_BASE=$(abspath $(ECO_BASE)) ECO_CHANGES=$(PROJECT_DIR)/eco/$(ECO_NAME).changes \
 	  openroad -exit -no_init -threads $(ECO_CORES) flow/metal_eco.tcl 2>&1 | tee $(ECO_DIR)/logs/metal_eco.log
 
+# SPARES
+# The project's spare check on the ECO's database, against the base's placed and tapped
+# databases beside ECO_BASE: every spare stays in place, and every one but those that the fix
+# took stays free, tied and in reach.
+ECO_BASE_DIR = $(dir $(abspath $(ECO_BASE)))
+
+$(ECO_DIR)/spares.done: $(ECO_DIR)/6_eco.odb
+	CHECK_DB=$< CHECK_PLACED_DB=$(ECO_BASE_DIR)3_4_placed.odb CHECK_TAPS_DB=$(ECO_BASE_DIR)2_5_taps.odb \
+	  CHECK_SPARES_TAKEN=$(ECO_DIR)/reports/$(ECO_NAME)_spares.txt \
+	  $(CHECK_OPENROAD) checks/spare_cells.tcl 2>&1 | tee $(ECO_DIR)/logs/spare_cells.log
+	touch $@
+
 # SIGN-OFF
 # The configuration is read inside the copy, where design.json names the patched RTL and bench.
+# ECO_RECORD=1 writes the fix's figures into the copy's runs/signoff.csv, whose rows for the fix
+# are then carried into the repository's by hand and committed, as for the block's own record.
 $(ECO_DIR)/signoff.done: $(ECO_DIR)/6_eco.odb $(ECO_DIR)/flow/1_synth.v $(ECO_DIR)/bench.done
 	cd $(ECO_SRC) && signoff run $(ECO_CONFIG) -D base=$(abspath $(ECO_BASE)) -j $(ECO_CORES) --out $(ECO_SIGNOFF_OUT) \
+	  $(if $(ECO_RECORD),--record) \
 	  2>&1 | tee $(ECO_DIR)/logs/signoff.log
 	touch $@

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/reroute.tcl
 
 set ::clock_tree_built 1
 open_stage 5_2_route $timing_corners
@@ -59,75 +60,6 @@ proc net_pins {} {
   return $pins
 }
 
-# Opcodes and data of a wire, which change with any shape, via or connection
-proc wire_shape {wire} {
-  set shape {}
-  for {set i 0} {$i < [$wire length]} {incr i} {
-    lappend shape [$wire getOpcode $i] [$wire getData $i]
-  }
-  return $shape
-}
-
-proc routed_shapes {} {
-  set shapes {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-    set wire [$net getWire]
-    dict set shapes [$net getName] [expr {$wire eq "NULL" ? "" : [wire_shape $wire]}]
-  }
-  return $shapes
-}
-
-# Nets with a planar pin connection that ends on a gcell line. The first route split such a
-# net between two of its workers there, and a second route that reads the wire back looks for
-# the pin's access point in the worker that holds the wire's end, finds none and stops
-# (DRT-1231 on u_issue.g_can[2].reads[36]$_DFF_P_/SE in run 07).
-proc split_pin_nets {} {
-  set block [ord::get_db_block]
-  set grid [$block getGCellGrid]
-  set lines {}
-  foreach x [$grid getGridX] {
-    dict set lines x$x 1
-  }
-  foreach y [$grid getGridY] {
-    dict set lines y$y 1
-  }
-  set found {}
-  set decoder [odb::dbWireDecoder]
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    $decoder begin $wire
-    set previous {}
-    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-      if {$op <= $odb::dbWireDecoder_VWIRE} {
-        set previous {}
-        continue
-      }
-      if {$op == $odb::dbWireDecoder_POINT} {
-        set point [concat [$decoder getPoint] -1]
-      } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
-        set point [$decoder getPoint_ext]
-      } else {
-        continue
-      }
-      if {[llength $previous]} {
-        lassign $previous x0 y0 ext0
-        lassign $point x1 y1 ext1
-        set axis [expr {$y0 == $y1 ? "x" : "y"}]
-        foreach {coord ext} [list [expr {$axis eq "x" ? $x0 : $y0}] $ext0 [expr {$axis eq "x" ? $x1 : $y1}] $ext1] {
-          if {$ext == 0 && [dict exists $lines $axis$coord]} {
-            lappend found [$net getName]
-          }
-        }
-      }
-      set previous $point
-    }
-  }
-  return [lsort -unique $found]
-}
-
 # REPAIR
 # Cells that the repair leaves alone are locked while placement is legalized, so that only new
 # and resized cells move and the wires of the rest stay valid.
@@ -183,7 +115,6 @@ dict for {name terms} [net_pins] {
   }
   lappend touched $name
 }
-set decoder [odb::dbWireDecoder]
 set split_nets {}
 foreach name [split_pin_nets] {
   odb::dbWire_destroy [[$block findNet $name] getWire]
@@ -194,7 +125,6 @@ foreach name [split_pin_nets] {
 # M2 and M3 there, are taken off as well. Kept fixed, they left the new pins no access on M2,
 # and the route stuck at 3 M2 shorts (run 09, and run 07's database).
 set free_margin [expr {round($eco_free_margin * [$block getDbUnitsPerMicron])}]
-set bin [expr {2 * [$block getDbUnitsPerMicron]}]
 set boxes {}
 set changed {new {} resized {} moved {}}
 foreach inst [$block getInsts] {
@@ -211,70 +141,9 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set rect [list [expr {[$box xMin] - $free_margin}] [$box yMin] [expr {[$box xMax] + $free_margin}] [$box yMax]]
   lappend boxes $rect
-  for {set bx [expr {[lindex $rect 0] / $bin}]} {$bx <= [lindex $rect 2] / $bin} {incr bx} {
-    for {set by [expr {[lindex $rect 1] / $bin}]} {$by <= [lindex $rect 3] / $bin} {incr by} {
-      dict lappend bins $bx,$by $rect
-    }
-  }
 }
 
-# True when the rectangle overlaps a changed cell's box by more than an edge
-proc over_changed {x0 y0 x1 y1} {
-  upvar bins bins bin bin
-  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
-    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
-      if {![dict exists $bins $bx,$by]} continue
-      foreach rect [dict get $bins $bx,$by] {
-        lassign $rect rx0 ry0 rx1 ry1
-        if {$x0 < $rx1 && $x1 > $rx0 && $y0 < $ry1 && $y1 > $ry0} {
-          return 1
-        }
-      }
-    }
-  }
-  return 0
-}
-
-set neighbours {}
-if {[llength $boxes]} {
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    $decoder begin $wire
-    set previous {}
-    set hit 0
-    while {!$hit && [set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-      if {$op <= $odb::dbWireDecoder_VWIRE} {
-        set previous {}
-        continue
-      }
-      if {$op == $odb::dbWireDecoder_TECH_VIA} {
-        # a via from M2 or M3 down lands on M1 or M2 at the previous point
-        set bottom [[[$decoder getTechVia] getBottomLayer] getName]
-        if {$bottom in {M1 M2} && [llength $previous]} {
-          lassign $previous x y
-          set hit [over_changed [expr {$x - 20}] [expr {$y - 20}] [expr {$x + 20}] [expr {$y + 20}]]
-        }
-        continue
-      }
-      if {$op ni [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} continue
-      set point [lrange [expr {$op == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
-      set layer [[$decoder getLayer] getName]
-      if {[llength $previous] && $layer in {M1 M2}} {
-        lassign $previous x0 y0
-        lassign $point x1 y1
-        set hit [over_changed [expr {min($x0, $x1) - 9}] [expr {min($y0, $y1) - 9}] \
-                              [expr {max($x0, $x1) + 9}] [expr {max($y0, $y1) + 9}]]
-      }
-      set previous $point
-    }
-    if {$hit && [$net getName] ni $touched && [$net getName] ni $split_nets} {
-      odb::dbWire_destroy $wire
-      lappend neighbours [$net getName]
-    }
-  }
-}
+set neighbours [take_off_nets_over_boxes $boxes]
 utl::info FLW 102 "ECO: [expr {[dict get [cell_summary] cells] - $cells_before}] cells added, [llength $touched] nets to route again"
 utl::info FLW 116 "[llength $split_nets] untouched nets with a pin connection split on a gcell line are routed again too: $split_nets"
 dict for {kind names} $changed {
@@ -288,81 +157,17 @@ global_route -end_incremental -congestion_report_file $flow_dir/reports/congesti
 # rest in the extracted timing below; a net rerouted for no reason that the stage knows still
 # stops it (FLW-0117). The trial on run 17's database stopped on 8 such nets, whose cause
 # was not recorded.
-set ripped {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] ne "NULL"} continue
-  set name [$net getName]
-  if {![dict exists $shapes_before $name] || [dict get $shapes_before $name] eq ""} continue
-  if {$name ni $touched && $name ni $split_nets && $name ni $neighbours} {
-    lappend ripped $name
-  }
-}
+set ripped [nets_taken_off $shapes_before [concat $touched $split_nets $neighbours]]
 utl::info FLW 131 "[llength $ripped] other nets taken off by the incremental global route: [lrange $ripped 0 19]"
 
 # ROUTE
-# The detailed router takes a net with wires as its own to check and rip up, and it reads an
-# existing wire without its TAPER marks, so the pin connections of the clock nets with a
-# non-default rule come back under the doubled spacing (run 07: 892 violations against the
-# rails, none of them in the first route). Every wire that the ECO keeps is therefore handed
-# to the router as FIXED, by a one-point path in front of it, because the router takes the
-# type of a net's first path. The original wires are put back after the route.
-set kept {}
-set decoder [odb::dbWireDecoder]
-set encoder [odb::dbWireEncoder]
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  $decoder begin $wire
-  while {[set op [$decoder next]] ni [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-    if {$op <= $odb::dbWireDecoder_VWIRE} {
-      set layer [$decoder getLayer]
-    }
-  }
-  lassign [$decoder getPoint] x y
-  set marked [odb::dbWire_create $block 0]
-  $encoder begin $marked
-  $encoder newPath $layer FIXED
-  $encoder addPoint $x $y
-  $encoder end
-  $marked append $wire
-  $wire detach
-  $marked attach $net
-  dict set kept [$net getName] [list $wire [wire_shape $marked]]
-}
-
-# A failed route leaves the router's own copy of the design half changed, and a second
-# detailed_route in the same session starts from that copy, so the stage stops instead.
-utl::teeStringBegin
-set failed [catch {
-  detailed_route -output_drc $flow_dir/reports/5_3_eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -or_seed 7 -verbose 1
-} message]
-set log [utl::teeStringEnd]
-if {$failed} {
+# The router holds every kept wire FIXED and moves none of them (see hold_wires_fixed).
+set kept [hold_wires_fixed]
+if {[catch {detailed_route_counted $flow_dir/reports/5_3_eco_drc.rpt} violations]} {
   write_db $flow_dir/5_3_eco_failed.odb
-  utl::error FLW 103 "detailed routing of the ECO failed: $message"
+  utl::error FLW 103 "ECO: $violations"
 }
-set violations ""
-foreach line [split $log "\n"] {
-  regexp {Number of violations = (\d+)} $line -> violations
-}
-if {$violations eq ""} {
-  utl::error FLW 104 "no violation count in the detailed router's log"
-}
-
-set moved {}
-dict for {name entry} $kept {
-  lassign $entry original shape
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire eq "NULL" || [wire_shape $wire] ne $shape} {
-    lappend moved $name
-  }
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  $original attach $net
-}
+set moved [restore_held_wires $kept]
 if {[llength $moved]} {
   utl::error FLW 110 "the router changed [llength $moved] fixed wires, first [lrange $moved 0 4]"
 }

@@ -1,5 +1,6 @@
 set script [file normalize [info script]]
 source [file dirname $script]/common.tcl
+source [file dirname $script]/reroute.tcl
 
 set base_db $::env(ECO_BASE)
 set changes_file $::env(ECO_CHANGES)
@@ -48,177 +49,6 @@ if {[info exists ::env(ECO_TIMING)]} {
   }
   close $report
   utl::info FLW 171 "[file tail $::env(ECO_TIMING)] extracted: [slack_line]"
-  exit
-}
-
-# Opcodes and data of a wire, which change with any shape, via or connection
-proc wire_shape {wire} {
-  set shape {}
-  for {set i 0} {$i < [$wire length]} {incr i} {
-    lappend shape [$wire getOpcode $i] [$wire getData $i]
-  }
-  return $shape
-}
-
-# The decoder gives a patch's corners only through output arguments, which Tcl cannot take,
-# so they are read from the wire's own steps: an opcode 14 with three operands after it.
-proc wire_rects {wire} {
-  set rects {}
-  for {set i 0} {$i < [$wire length]} {incr i} {
-    if {([$wire getOpcode $i] & 0x1F) == 14} {
-      lappend rects [list [$wire getData $i] [$wire getData [expr {$i + 1}]] [$wire getData [expr {$i + 2}]] \
-        [$wire getData [expr {$i + 3}]]]
-    }
-  }
-  return $rects
-}
-
-# ROUTING SESSION
-# Every net with wires that the ECO does not route is made special, its wire rebuilt as special
-# boxes of the same extent, so that both routers take it as a fixed obstacle and the detailed
-# router works only where the ECO's nets run. Reading the database instead of a DEF crashed the
-# router in this setup. Note that the detailed router does not check corner spacing against
-# special wires, so a new wire can end too close to a held one on M1 to M3.
-if {[info exists ::env(ECO_ROUTE)]} {
-  set route_dir $::env(ECO_ROUTE)
-  read_lef $tech_lef
-  foreach lef [concat $cell_lefs $macro_lefs] {
-    read_lef $lef
-  }
-  read_def $route_dir/edited.def
-  set block [ord::get_db_block]
-  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-  set stream [open $route_dir/nets.txt]
-  set routed [split [string trim [read $stream]] "\n"]
-  close $stream
-
-  set decoder [odb::dbWireDecoder]
-  set held 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getName] in $routed} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set special [odb::dbSWire_create $net ROUTED]
-    set rects [wire_rects $wire]
-    $decoder begin $wire
-    set previous {}
-    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-      if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION ||
-          $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
-        set layer [$decoder getLayer]
-        set half [expr {[$layer getWidth] / 2}]
-        set previous {}
-        continue
-      }
-      if {$op == $odb::dbWireDecoder_RULE} {
-        set half [expr {[[$decoder getRule] getWidth] / 2}]
-        continue
-      }
-      if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-        if {$op == $odb::dbWireDecoder_POINT} {
-          lassign [$decoder getPoint] x y
-          set ext $half
-        } else {
-          lassign [$decoder getPoint_ext] x y ext
-        }
-        if {[llength $previous]} {
-          lassign $previous x0 y0 ext0
-          if {$y0 == $y} {
-            odb::dbSBox_create $special $layer [expr {min($x0, $x) - ($x0 < $x ? $ext0 : $ext)}] [expr {$y - $half}] \
-              [expr {max($x0, $x) + ($x0 < $x ? $ext : $ext0)}] [expr {$y + $half}] NONE
-          } else {
-            odb::dbSBox_create $special $layer [expr {$x - $half}] [expr {min($y0, $y) - ($y0 < $y ? $ext0 : $ext)}] \
-              [expr {$x + $half}] [expr {max($y0, $y) + ($y0 < $y ? $ext : $ext0)}] NONE
-          }
-        }
-        set previous [list $x $y $ext]
-        continue
-      }
-      if {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
-        lassign $previous x y
-        set via [expr {$op == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
-        odb::dbSBox_create $special $via $x $y NONE
-        set layer [$decoder getLayer]
-        set half [expr {[$layer getWidth] / 2}]
-        set previous [list $x $y $half]
-        continue
-      }
-      if {$op == $odb::dbWireDecoder_RECT} {
-        lassign $previous x y
-        set rects [lassign $rects rect]
-        lassign $rect x0 y0 x1 y1
-        odb::dbSBox_create $special [$decoder getLayer] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}] NONE
-      }
-    }
-    odb::dbWire_destroy $wire
-    $net setSpecial
-    incr held
-  }
-  utl::info FLW 187 "$held nets held as special wires, [llength $routed] nets to route"
-
-  global_route -allow_congestion -congestion_report_file $route_dir/congestion.rpt
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $route_dir/drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -or_seed 7 -verbose 1
-  } message]
-  set log [utl::teeStringEnd]
-  if {$failed} {
-    utl::error FLW 188 "detailed routing of the ECO's nets failed: $message"
-  }
-  set violations ""
-  foreach line [split $log "\n"] {
-    regexp {Number of violations = (\d+)} $line -> violations
-  }
-  if {$violations eq ""} {
-    utl::error FLW 189 "no violation count in the detailed router's log"
-  }
-
-  set stream [open $route_dir/wires.txt w]
-  puts $stream "violations $violations"
-  foreach name $routed {
-    set wire [[$block findNet $name] getWire]
-    if {$wire eq "NULL"} continue
-    puts $stream "net $name"
-    set rects [wire_rects $wire]
-    $decoder begin $wire
-    # A path is written once its non-default rule, which the decoder gives as the next step, is
-    # known.
-    set path ""
-    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-      if {$op == $odb::dbWireDecoder_RULE} {
-        append path " [[[$decoder getRule] getNonDefaultRule] getName]"
-        continue
-      }
-      if {$path ne ""} {
-        puts $stream $path
-        set path ""
-      }
-      if {$op == $odb::dbWireDecoder_PATH} {
-        set path "path [[$decoder getLayer] getName] [$decoder getWireType]"
-      } elseif {$op == $odb::dbWireDecoder_POINT} {
-        puts $stream "point [$decoder getPoint]"
-      } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
-        puts $stream "point [$decoder getPoint_ext]"
-      } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
-        puts $stream "techvia [[$decoder getTechVia] getName]"
-      } elseif {$op == $odb::dbWireDecoder_VIA} {
-        puts $stream "via [[$decoder getVia] getName]"
-      } elseif {$op == $odb::dbWireDecoder_RECT} {
-        set rects [lassign $rects rect]
-        puts $stream "rect $rect"
-      } elseif {$op == $odb::dbWireDecoder_ITERM} {
-        set iterm [$decoder getITerm]
-        puts $stream "iterm [[$iterm getInst] getName] [[$iterm getMTerm] getName]"
-      } elseif {$op == $odb::dbWireDecoder_BTERM} {
-        puts $stream "bterm [[$decoder getBTerm] getName]"
-      } else {
-        close $stream
-        file delete $route_dir/wires.txt
-        utl::error FLW 190 "$name: the router's wire holds a decoder step ($op) that the copy does not carry"
-      }
-    }
-  }
-  close $stream
   exit
 }
 
@@ -279,16 +109,6 @@ proc find_net {name} {
 # BASE
 # Places of every cell, fill included, and the shape of every signal wire, to prove afterwards
 # that no cell changed and to list the nets that were routed again.
-proc routed_shapes {} {
-  set shapes {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-    set wire [$net getWire]
-    dict set shapes [$net getName] [expr {$wire eq "NULL" ? "" : [wire_shape $wire]}]
-  }
-  return $shapes
-}
-
 proc cell_places {} {
   set places {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -401,6 +221,9 @@ dict for {name entry} $gates {
   lappend taken [list $name $kind $best [expr {$best_cost / double($dbu)}]]
 }
 
+# The global router follows the edits from here, so that it routes the changed nets again.
+global_route -start_incremental
+
 # CONNECT
 # Each gate's output gets a new net, and its listed inputs leave the tie net. The tie cell stays.
 # Spares and tie nets are kept from change, which odb also applies to their connections, so the
@@ -480,7 +303,8 @@ foreach name $touched {
 
 # Other nets' M1 and M2 wires over a taken spare or over a spare of its cluster, whose tie net
 # is routed again, and their vias down from M2 and M3 there, are taken off as well, as in the
-# routed-database repair, so that the router can reach the spares' pins.
+# routed-database repair, so that the router can reach the spares' pins. So are the wires of
+# nets with a pin connection split on a gcell line, which a second detailed route cannot read.
 set margin [expr {round($eco_free_margin * $dbu)}]
 set boxes {}
 foreach inst [$block getInsts] {
@@ -496,163 +320,45 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   lappend boxes [list [expr {[$box xMin] - $margin}] [$box yMin] [expr {[$box xMax] + $margin}] [$box yMax]]
 }
-
-proc over_spares {x0 y0 x1 y1} {
-  global boxes
-  foreach box $boxes {
-    lassign $box bx0 by0 bx1 by1
-    if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
-      return 1
-    }
-  }
-  return 0
+set split_nets [split_pin_nets]
+foreach name $split_nets {
+  odb::dbWire_destroy [[$block findNet $name] getWire]
 }
+set neighbours [take_off_nets_over_boxes $boxes]
+utl::info FLW 173 "[llength $touched] touched nets, [llength $neighbours] nets over [llength $boxes] spares of the clusters used and [llength $split_nets] nets with a split pin connection, to route again"
+global_route -end_incremental -congestion_report_file $flow_dir/reports/${eco_name}_congestion.rpt
 
-set neighbours {}
-set decoder [odb::dbWireDecoder]
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  $decoder begin $wire
-  set previous {}
-  set hit 0
-  while {!$hit && [set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$op <= $odb::dbWireDecoder_VWIRE} {
-      set previous {}
-      continue
-    }
-    if {$op == $odb::dbWireDecoder_TECH_VIA} {
-      if {[[[$decoder getTechVia] getBottomLayer] getName] in {M1 M2} && [llength $previous]} {
-        lassign $previous x y
-        set hit [over_spares [expr {$x - 20}] [expr {$y - 20}] [expr {$x + 20}] [expr {$y + 20}]]
-      }
-      continue
-    }
-    if {$op ni [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} continue
-    set point [lrange [expr {$op == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
-    if {[llength $previous] && [[$decoder getLayer] getName] in {M1 M2}} {
-      lassign $previous x0 y0
-      lassign $point x1 y1
-      set hit [over_spares [expr {min($x0, $x1) - 9}] [expr {min($y0, $y1) - 9}] \
-                           [expr {max($x0, $x1) + 9}] [expr {max($y0, $y1) + 9}]]
-    }
-    set previous $point
-  }
-  if {$hit} {
-    odb::dbWire_destroy $wire
-    lappend neighbours [$net getName]
-  }
-}
-utl::info FLW 173 "[llength $touched] touched nets, and [llength $neighbours] nets over [llength $boxes] spares of the clusters used, to route again"
+# The incremental global route may take other nets' wires off where the change crowds a gcell.
+# They are listed apart and routed with the rest.
+set ripped [nets_taken_off $shapes_before [concat $touched $split_nets $neighbours]]
+utl::info FLW 174 "[llength $ripped] other nets taken off by the incremental global route: [lrange $ripped 0 19]"
+set routed [lsort -unique [concat $touched $neighbours $split_nets $ripped]]
 
 # ROUTE
-# A detailed route of the whole filled database takes every held wire through its first pass
-# (5 minutes for a tenth of the die on two threads, at 11 GB), so the nets are routed in a
-# session of their own instead: this script again, with ECO_ROUTE set, on a DEF of the edited
-# database in which every held net is special. Their wiring is then copied into this database,
-# where no other wire has been touched.
-set routed [lsort -unique [concat $touched $neighbours]]
-set route_dir $flow_dir/route
-file mkdir $route_dir
-write_def $route_dir/edited.def
-set stream [open $route_dir/nets.txt w]
-puts $stream [join $routed "\n"]
-close $stream
-set env(ECO_ROUTE) $route_dir
-set failed [catch {
-  exec openroad -exit -no_init -threads [thread_count] $script > $flow_dir/logs/${eco_name}_route.log 2>@1
-} message]
-if {$failed || ![file exists $route_dir/wires.txt]} {
-  utl::error FLW 175 "routing the ECO's nets failed: $message; see logs/${eco_name}_route.log"
+# The route runs in the base's own database, fill included, with every kept wire held FIXED, so
+# that the router checks the new wires against the kept ones by every rule and moves none of
+# them. An earlier form routed the nets in a session of their own with the kept nets turned into
+# special wires, which the router does not check for corner spacing: it left 20 corner-spacing
+# misses on a stand-in base and did not converge on release 1.2's base (runs/25-eco-trial.rst).
+set kept [hold_wires_fixed]
+if {[catch {detailed_route_counted $flow_dir/reports/${eco_name}_drc.rpt} violations]} {
+  utl::error FLW 175 "routing the ECO's nets: $violations"
 }
-unset env(ECO_ROUTE)
-
-# The dump holds the router's violation count and, for each net, its paths, points, vias,
-# patches and pin ends in the wire decoder's order.
-set tech [ord::get_db_tech]
-set encoder [odb::dbWireEncoder]
-set violations ""
-set wired {}
-set stream [open $route_dir/wires.txt]
-foreach line [split [read $stream] "\n"] {
-  set words [regexp -all -inline {\S+} $line]
-  if {![llength $words]} continue
-  set args [lrange $words 1 end]
-  switch -- [lindex $words 0] {
-    violations {
-      set violations [lindex $args 0]
-    }
-    net {
-      if {[info exists wire]} {
-        $encoder end
-      }
-      set net [$block findNet [lindex $args 0]]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      set wire [odb::dbWire_create $net]
-      $encoder begin $wire
-      lappend wired [$net getName]
-    }
-    path {
-      set layer [$tech findLayer [lindex $args 0]]
-      if {[llength $args] == 2} {
-        $encoder newPath $layer [lindex $args 1]
-      } else {
-        set rule [$block findNonDefaultRule [lindex $args 2]]
-        if {$rule eq "NULL"} {
-          set rule [$tech findNonDefaultRule [lindex $args 2]]
-        }
-        if {$rule eq "NULL"} {
-          utl::error FLW 191 "no non-default rule [lindex $args 2] for [$net getName]"
-        }
-        $encoder newPath $layer [lindex $args 1] [$rule getLayerRule $layer]
-      }
-    }
-    point {
-      $encoder addPoint {*}$args
-    }
-    techvia {
-      $encoder addTechVia [$tech findVia [lindex $args 0]]
-    }
-    via {
-      set via [$block findVia [lindex $args 0]]
-      if {$via eq "NULL"} {
-        utl::error FLW 185 "the router made via [lindex $args 0], which this database does not hold"
-      }
-      $encoder addVia $via
-    }
-    rect {
-      $encoder addRect {*}$args
-    }
-    iterm {
-      $encoder addITerm [[$block findInst [lindex $args 0]] findITerm [lindex $args 1]]
-    }
-    bterm {
-      $encoder addBTerm [$block findBTerm [lindex $args 0]]
-    }
-    default {
-      utl::error FLW 186 "cannot read '$line' in the routed wires"
-    }
-  }
-}
-if {[info exists wire]} {
-  $encoder end
-}
-close $stream
-if {$violations eq ""} {
-  utl::error FLW 176 "no violation count from the ECO's route"
+set moved [restore_held_wires $kept]
+if {[llength $moved]} {
+  utl::error FLW 176 "the router changed [llength $moved] held wires, first [lrange $moved 0 4]"
 }
 set unrouted {}
 foreach name $routed {
-  if {$name ni $wired && [[$block findNet $name] getITermCount] > 1} {
+  set net [$block findNet $name]
+  if {[$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
     lappend unrouted $name
   }
 }
 if {[llength $unrouted]} {
   utl::error FLW 177 "[llength $unrouted] nets of the ECO came back without wires, first [lrange $unrouted 0 4]"
 }
+
 # CHECKS
 # The cells of the base, fill and spares included, keep their masters, places and status.
 set changed_cells {}
@@ -732,9 +438,10 @@ puts $report "\npins moved (pin, from, to):"
 foreach move $moves {
   puts $report "  [join $move {  }]"
 }
-puts $report "\nnets rerouted [llength $rerouted]: touched by the change [llength $touched], over spares of the clusters used [llength $neighbours], others [llength $others]"
+puts $report "\nnets rerouted [llength $rerouted]: touched by the change [llength $touched], over spares of the clusters used [llength $neighbours], split pin connections [llength $split_nets], taken off by the global route [llength $ripped], others [llength $others]"
 foreach name [lsort $rerouted] {
-  set why [expr {$name in $touched ? "touched" : ($name in $neighbours ? "over a spare" : "other")}]
+  set why [expr {$name in $touched ? "touched" : ($name in $neighbours ? "over a spare" :
+    ($name in $split_nets ? "split pin connection" : ($name in $ripped ? "global route" : "other")))}]
   puts $report "  $name ($why)"
 }
 puts $report "\ncells changed from the base 0, detailed routing violations $violations"
