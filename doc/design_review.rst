@@ -231,8 +231,9 @@ their plusargs in ``design.json``. Flow runs have a record in ``runs/``.
        long new net is driven once at its source. One ``INVx4`` gave +43.6 and +53.5 ps in the
        same estimate.
      - the trial ECO of the ``OPS`` and ``STALLS`` change, timed at SS with extracted parasitics:
-       -12.4 ps on a stand-in base whose spares lay 20 to 30 um from the decision; not timed on
-       release 1.2's database, where its route did not converge (run 25)
+       -12.4 ps on a stand-in base whose spares lay 20 to 30 um from the decision (run 25); on
+       release 1.2's database, with the gates 6 to 10 um from the decision and one ``INVx4``
+       each, ``STALLS`` +46.2 ps and ``OPS`` +79.7 ps (run 26)
    * - R26
      - The XOR spare was ``XOR2xp5``, which the flow's don't-use list bars (``*xp*``) as too weak,
        so the one barred cell in the block would be a spare.

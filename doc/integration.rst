@@ -166,10 +166,17 @@ A metal-only fix is made as an ECO on the released routed database:
   repository, where the patched RTL is synthesized and the patched testbench run;
 - a change list in ``eco/`` names the new gates by spare kind and their connections;
 - ``flow/metal_eco.tcl`` takes the nearest free spare of each kind, moves its inputs from the
-  tie to the new nets, leaves every cell in place, reroutes only the touched nets and writes the
-  database, GDS and netlist;
+  tie to the new nets, leaves every cell in place, reroutes in the released database only the
+  touched nets and other nets' M1 and M2 wires over the spare clusters used, with every other
+  wire held fixed, and writes the database, GDS and netlist;
+- the project's spare-cell check runs on the ECO's database with the list of spares taken;
 - the ECO's own ``signoff`` configuration keeps the released database's base layers in a
   ``[frozen]`` table and proves the new netlist equal to the patched RTL's.
+
+``eco/README.rst`` gives the steps and the change-list format. The one fix tried so far, ``OPS``
+and ``STALLS`` counting in their own cycle, is a trial and not part of the release: on release
+1.2's database it took four spares of two clusters and rerouted 61 nets in 20 minutes on 12
+threads (27 GB), with setup +46.2 ps at SS (run 26, ``runs/25-eco-trial.rst``).
 
 The only masks that change are metal and via layers. A copy of the block that takes the fix
 needs new views (GDS, netlist, SPEF, Liberty), and its outline, pins and abstract stay as they

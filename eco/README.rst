@@ -67,6 +67,9 @@ fix's configuration from inside the copy. The report goes to ``build/signoff/vpu
 ``ECO_BASE`` names another base (its folder must hold the base's ``3_4_placed.odb`` and
 ``2_5_taps.odb`` for the spare check) and ``ECO_CORES`` sets the threads. The target is not
 part of ``make signoff``.
+``ECO_RECORD=1`` records the fix's figures in the copy's ``runs/signoff.csv``; its
+``vpu_eco_NAME`` rows are then carried into the repository's file and committed, so that later
+runs of the fix are judged by ``record``.
 
 The configuration freezes the ports, pins, pin order, outline, placement, clock tree and the
 base layers, and the power layers V7 to M9. Its goals hold the cells added, removed, moved and
@@ -121,3 +124,8 @@ Each event is therefore decided by one gate beside the issue logic and driven ac
 one strong inverter near it. In the first list, where an ``AO22x1`` drove ``OPS`` into the
 repair buffer ``place4838`` 30 um away, a stand-in base left ``OPS`` at +9.6 ps and ``STALLS``
 at -12.4 ps at SS.
+
+On release 1.2's database (run 23), with both gates and one strong inverter 6 to 10 um from
+the decision and the other inverter 18 um away, the fix routed clean and met setup at SS with
++46.2 ps (``STALLS``) and +79.7 ps (``OPS``); every check of its sign-off passed (run 26,
+``runs/25-eco-trial.rst``).

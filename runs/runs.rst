@@ -256,7 +256,9 @@ Hold, overflow and DRC are not measured before global routing and the clock tree
    * - 24
      - second clean clone of ``e08bb9e`` beside run 23, for repeatability; killed three times by
        the kernel (out of memory) in its detailed route and taken on from its saved stages to
-       ``make final``; every stage's DEF and the final netlist equal run 23's
+       ``make final``, and in a later session to ``make signoff RECORD=1``; every stage's DEF,
+       the final netlist, the GDS without dates, signoff's figures (run time aside),
+       ``runs/signoff.csv`` and the project checks' figures equal run 23's
      - +46.1 after the ECO, extracted
      - 0
      - +5.4 after the ECO, extracted
@@ -274,4 +276,15 @@ Hold, overflow and DRC are not measured before global routing and the clock tree
      - not run
      - 20 on the stand-in, 12 unconverged on run 23's database
      - not read
+     - ``25-eco-trial.rst``
+   * - 26
+     - metal-only ECO trial of the ``OPS`` and ``STALLS`` fix on run 23's database, routed in the
+       base's database with the other wires held: 4 spares taken, 61 nets rerouted, 0 cells
+       changed; frozen, equiv, routing, DRC, timing and the patched bench passed; not released
+     - +46.2
+     - 0
+     - +5.4 at FF
+     - 0
+     - 0
+     - 7,562
      - ``25-eco-trial.rst``

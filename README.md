@@ -163,15 +163,15 @@ Open:
 - a plain OpenSTA read of the `shift` hand-off constraints leaves the registers behind the
   clock gates untimed (the integration notes, Hand-off views); `signoff` times them;
 - `OPS` and `STALLS` count their event one cycle late; the interface document states it. The
-  metal-only fix that makes them count in their own cycle has been tried on run 23's database
-  and is not released (see Release 1.2, metal-only ECO trial);
-- the wire-decoding loops of the ECO stage repeat one pattern twice (`duplicates`), kept as
-  they are since runs 10 and 12 ran them; `flow/metal_eco.tcl` repeats the ECO stage's net
-  listing and wire decoding (`duplicates --change --base 4a6273b`), and two of its own loops
-  share a shape, left as they are after the trial;
-- the metal-only ECO is not proven on release 1.2's database: its route left violations beside
-  the taken spares, on the stand-in and on run 23's database, and the fix's timing there is
-  not known (`runs/25-eco-trial.rst`); a taken spare flip-flop's scan handling has not run;
+  metal-only fix that makes them count in their own cycle has been taken through sign-off on run
+  23's database as a trial (run 26) and is not released (see Release 1.2, metal-only ECO trial);
+- the two wire-decoding loops that the ECO stage and the metal-only ECO share
+  (`flow/reroute.tcl`, a pin connection split on a gcell line and wires over changed cells)
+  repeat one pattern (`duplicates`), kept as they are since runs 10 to 26 ran them;
+  `flow/metal_eco.tcl` takes its routing procedures from the same file;
+- a metal-only fix that takes a spare flip-flop has not run, so the scan handling of a taken
+  spare flip-flop (its QN stays on the scan net, which takes the fix's loads) is untried; only
+  one fix, in one part of the block, has been tried;
 - the spare flip-flops hold scan links with little hold margin (+5.4 ps from `spare_24_flop_0`,
   the block's worst hold path in run 23).
 
@@ -275,22 +275,31 @@ one machine, gave the same netlist (path attributes aside), the same routing gui
 at every stage from `2_1_scan` to `6_final`, the same final netlist and the same figures at every
 stage, although run 24 shared the machine with run 23, was paused for 11 minutes in its global
 route and was taken on three times from its saved stages after the kernel stopped its detailed
-route for memory. Run 24 went as far as `make final`: its sign-off was not run, so `signoff`'s
-figures were not compared, but it would read the same final database. No spread was left to hold
+route for memory. Run 24 was taken on in a later session, from its saved final database, with
+the same `make signoff RECORD=1`: SIGNOFF PASS with 28 passed, all 93 of `signoff`'s figures
+equal to run 23's except the RTL simulation's run time, its `runs/signoff.csv` byte for byte run
+23's, every project check passing with the same figures, and the same GDS apart from the dates
+in its headers (`flow/gds_digest.py`, now in `make stage-digests`). No spread was left to hold
 by margin.
 
 Metal-only ECO trial. The fix that makes `OPS` and `STALLS` count their event in its own cycle
 was tried as a metal-only ECO on run 23's database, by `make eco-trial`, apart from `make
-signoff`, and is not part of release 1.2: the patch, the change list, the ECO script and its own sign-off configuration are in `eco/`,
-`flow/metal_eco.tcl` and `signoff/vpu_eco_ops_stalls.toml`, and the record is
-`runs/25-eco-trial.rst`. The patched testbench passes on the patched RTL and fails on the
-unpatched one. On a stand-in base (release 1.1's database with two spare clusters in its fill),
-`frozen` (0 cells added, removed, moved or resized) and `equiv` against the re-synthesized
-patched RTL passed, but setup missed by 12.4 ps on the `STALLS` enable and the route left 20
-corner-spacing violations against the held wires. On run 23's database the route of the 64
-touched nets did not converge (12 violations beside `spare_10`), so no ECO database was written
-and its `frozen`, `equiv`, routing, DRC and timing were not run. The routing of a metal-only
-change is open.
+signoff`, and is not part of release 1.2: the patch, the change list, the ECO script and its own
+sign-off configuration are in `eco/`, `flow/metal_eco.tcl` and
+`signoff/vpu_eco_ops_stalls.toml`, and the record is `runs/25-eco-trial.rst`. The patched
+testbench passes on the patched RTL and fails on the unpatched one. Run 25 routed the touched
+nets in a session of their own with every other net as special wires, which the router does not
+check for corner spacing: on a stand-in base the route left 20 corner-spacing violations and
+setup missed by 12.4 ps, and on run 23's database it did not converge. Run 26 routed them in the
+base's own database with every other wire held fixed (`flow/reroute.tcl`, which the ECO stage
+now shares): four spares of two clusters taken (a NOR2, an AO22 and two `INVx4`), 61 nets
+rerouted, 0 routing violations, in 20 minutes on 12 threads at 27 GB, and on the ECO's database
+`frozen` (0 cells added, removed, moved or resized), `equiv` against the re-synthesized patched
+RTL, `rtl`, routing, DRC, LVS, the patched bench and every timing check passed, with setup at SS
++46.2 ps (the `STALLS` enable, now the block's worst path; base +49.3 ps) and hold at FF +5.4 ps;
+the project's spare-cell check passed with the four taken spares listed. `signoff` with the fix's configuration ended SIGNOFF PASS, 28 passed, in a run that
+recorded the fix's figures in `runs/signoff.csv` (its first run failed only `record`, for want of
+those rows), so `record` has not yet judged a run of the fix.
 
 To rebuild release 1.2, with the tools below, and the locked copy of the limits beside the
 checkout for `lock`:
@@ -307,8 +316,10 @@ the ECO stage's detailed route (run 20, alone, took 1 h 25 min). Run nothing els
 beside it: run 24's detailed route was stopped twice by the kernel, out of memory, beside run
 23's ECO route and sign-off. Commits
 after `e08bb9e` change records, documents, the metal-only ECO trial, `make stage-digests` and
-the spare-cell check's reading of a fix's list of taken spares; none changes a stage of the
-flow.
+the spare-cell check's reading of a fix's list of taken spares. One changes a stage's script:
+the ECO stage (`flow/eco.tcl`) takes its wire procedures from `flow/reroute.tcl`, shared with
+the metal-only ECO; run again from run 23's routed database, the stage wrote the same DEF and
+the same report as in run 23.
 
 ## Release 1.1
 
@@ -455,3 +466,4 @@ OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout's Python mo
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, microarchitecture, integration notes and design review |
 | `runs/` | run records and the runs table |
+| `eco/` | metal-only fixes: their patches, change lists and `make eco-trial` |
