@@ -423,7 +423,8 @@ clock domain. Fields not listed read as 0 and ignore writes.
      - [0] ``RUN``: issue is enabled. A write of ``RUN`` reaches issue two core cycles after
        the cycle in which the core performs it, and always before the write's response.
        [1] ``COUNT_EN``: the performance counters count.
-       [2] ``COUNT_CLEAR``: writing 1 sets every performance counter to 0; reads as 0.
+       [2] ``COUNT_CLEAR``: writing 1 sets every performance counter to 0 at the end of the
+       cycle in which the write is performed, so an event of that cycle is not counted; reads as 0.
    * - 0x004
      - ``STATUS``
      - RO
@@ -488,9 +489,10 @@ clock domain. Fields not listed read as 0 and ignore writes.
 The counters are 32 bits wide and wrap. They count in the same cycles whether or not a
 counter is being read. A read returns a counter's value at the start of the core cycle in
 which it is performed, so a ``CYCLES`` read performed n cycles after the cycle of a
-``COUNT_CLEAR`` returns n - 1. ``OPS`` and ``STALLS`` take their event one cycle late: an op
-issued, or a stalled cycle, in core cycle n is counted at the end of cycle n + 1, so a read
-performed in cycle n + 1 does not include it yet and a ``COUNT_CLEAR`` in cycle n + 1 drops it.
+``COUNT_CLEAR`` returns n - 1. Every counter takes its event in the event's own cycle: an op
+issued, or a stalled cycle, in core cycle n is counted at the end of cycle n, so a read
+performed in cycle n + 1 includes it, and a ``COUNT_CLEAR`` in cycle n + 1 clears it after it
+was counted.
 The MAC busy share of a workload is ``100 * MAC_BEATS / CYCLES`` over a window that starts
 with a ``COUNT_CLEAR``. With one MAC lane a beat takes two cycles in the
 pipe and counts in both.
@@ -583,8 +585,9 @@ Requests that meet
        the stored word. A drain never enters a read-modify-write's locked word.
    * - drain and vector load on one word
      - both read the same word, in either order
-   * - fill and drain on one word in one cycle
-     - the fill is granted first and the drain reads the filled word in a later cycle
+   * - fill and drain on one word
+     - fills and drains of one word take effect in the order in which the ports accept them,
+       the fill first when both are accepted in one cycle
    * - ops of two threads on one memory word
      - issue order. The LSU performs one op at a time and never reorders them.
    * - two AXI writes to one register
@@ -594,7 +597,7 @@ Requests that meet
    * - ``ERROR`` write-one-to-clear and a new illegal op in one cycle
      - the new error stays set
    * - ``COUNT_CLEAR`` and a counted event in one cycle
-     - the counter is 0 afterwards
+     - the counter is 0 afterwards. An event of the cycle before is counted ahead of the clear.
    * - AXI transfer and core reset
      - see `Resets`_
 

@@ -199,7 +199,9 @@ The LSU runs one op at a time. A unit-stride load computes the beat's word addre
 in ``I+4`` and aligns the two elements in ``I+5``, so beat 0 is on the result bus in ``I+6``.
 The vector LSU has priority in the data banks, and fill and drain take the remaining bank
 cycles. A read-modify-write holds its bank for two cycles and locks its word from the read to
-the write.
+the write. Each fill and drain queue entry marks the entries of the other queue that hold its
+word and were accepted before it, and is not granted until they are, so fills and drains of
+one word keep their port order.
 
 Unit interfaces
 ---------------

@@ -353,7 +353,10 @@ module vpu_alu (
   end
 
   // BUSY
-  // At most three ALU ops are outstanding, from the start record to the last result.
+  // At most three ALU ops are outstanding, from the start record to the last result. A beat
+  // goes to ALU_BEATS in the cycle in which it enters the pipe.
+  assign busy_beat = beat_valid;
+
   logic [1:0] outstanding;
   logic [1:0] outstanding_next;
   logic       op_done;
@@ -365,11 +368,9 @@ module vpu_alu (
     if (!rst_n) begin
       outstanding <= 2'd0;
       busy <= 1'b0;
-      busy_beat <= 1'b0;
     end else begin
       outstanding <= outstanding_next;
       busy <= outstanding_next != 2'd0 || result_load || select_pop;
-      busy_beat <= beat_valid;
     end
   end
 

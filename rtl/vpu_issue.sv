@@ -1138,19 +1138,18 @@ module vpu_issue #(
   end
 
   // EVENTS
+  // The issue and stall events reach the counters in their own cycle.
   logic issued;
 
   assign issued = take && !granted.cls.illegal;
+  assign ev_op_issued = issued;
+  assign ev_stall = |head_valid && !issued;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ev_op_issued <= 1'b0;
-      ev_stall <= 1'b0;
       ev_illegal <= 1'b0;
       ev_chain <= 1'b0;
     end else begin
-      ev_op_issued <= issued;
-      ev_stall <= |head_valid && !issued;
       ev_illegal <= take && granted.cls.illegal;
       ev_chain <= take && |(grant & chained_q);
     end

@@ -755,17 +755,59 @@ module vpu_lsu (
   // The vector LSU goes first, then fill, then drain, each in a free and unlocked bank. A
   // drain that has waited fill_limit cycles, and longer than the fill, takes a shared bank
   // first, since a stream of fills would otherwise win every slot that the hold frees.
-  logic fill_bank_free;
-  logic drain_bank_free;
-  logic same_bank;
-  logic drain_first;
+  // Fills and drains of one word keep the order in which the ports accepted them, the fill
+  // first when both came in one cycle: each entry marks the entries of the other queue that
+  // hold its word and came before it, and waits until they are granted.
+  logic       fill_bank_free;
+  logic       drain_bank_free;
+  logic       same_bank;
+  logic       drain_first;
+  logic [1:0] fill_entry_valid;
+  logic [1:0] drain_entry_valid;
+  logic [1:0] fill_after_q [2];
+  logic [1:0] drain_after_q [2];
+  logic       fill_blocked;
+  logic       drain_blocked;
 
+  for (genvar entry = 0; entry < 2; entry++) begin : g_order
+    // Entries that stay in their queue past this cycle
+    assign fill_entry_valid[entry] = ((fill_count_q == 2'd2) | ((fill_count_q == 2'd1) & (fill_rptr_q == entry[0])))
+                                   & !(fill_grant & (fill_rptr_q == entry[0]));
+    assign drain_entry_valid[entry] = ((drain_count_q == 2'd2) | ((drain_count_q == 2'd1) & (drain_rptr_q == entry[0])))
+                                    & !(drain_grant & (drain_rptr_q == entry[0]));
+  end
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_order_mark
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        fill_after_q[entry] <= 2'b00;
+        drain_after_q[entry] <= 2'b00;
+      end else begin
+        for (int other = 0; other < 2; other++) begin
+          if (fill_push & (fill_wptr_q == entry[0])) begin
+            fill_after_q[entry][other] <= drain_entry_valid[other] & (drain_addr_q[other] == fill_addr);
+          end else if (drain_grant & (drain_rptr_q == other[0])) begin
+            fill_after_q[entry][other] <= 1'b0;
+          end
+          if (drain_push & (drain_wptr_q == entry[0])) begin
+            drain_after_q[entry][other] <= (fill_entry_valid[other] & (fill_addr_q[other] == drain_req_addr))
+                                         | (fill_push & (fill_wptr_q == other[0]) & (fill_addr == drain_req_addr));
+          end else if (fill_grant & (fill_rptr_q == other[0])) begin
+            drain_after_q[entry][other] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  assign fill_blocked = |fill_after_q[fill_rptr_q];
+  assign drain_blocked = |drain_after_q[drain_rptr_q];
   assign fill_bank_free = bank_free[fill_head_addr[1:0]];
   assign drain_bank_free = bank_free[drain_head_addr[1:0]];
   assign same_bank = fill_head_addr[1:0] == drain_head_addr[1:0];
-  assign drain_first = drain_head_valid & (drain_wait_q >= fill_limit) & (drain_wait_q > fill_wait_q);
-  assign fill_grant = fill_head_valid & fill_bank_free & !(drain_first & drain_bank_free & same_bank);
-  assign drain_grant = drain_head_valid & drain_bank_free & !(fill_grant & same_bank);
+  assign drain_first = drain_head_valid & !drain_blocked & (drain_wait_q >= fill_limit) & (drain_wait_q > fill_wait_q);
+  assign fill_grant = fill_head_valid & !fill_blocked & fill_bank_free & !(drain_first & drain_bank_free & same_bank);
+  assign drain_grant = drain_head_valid & !drain_blocked & drain_bank_free & !(fill_grant & same_bank);
 
   // LOAD RESULT PIPE
   // Stage A is the bank access, B registers the macro output, C selects the elements.

@@ -2272,6 +2272,48 @@ module vpu_tb;
       wait_idle();
     end
     expect_reg(REG_STATUS, 32'h1, "STATUS when idle");
+
+    count_clear_stop();
+  endtask
+
+  // A COUNT_CLEAR that also writes RUN 0 while every thread has SETVL ops queued. The clear is
+  // performed in cycle c and RUN 0 reaches issue in cycle c + 2, so OPS afterwards holds at most
+  // the op of cycle c + 1, and every cycle from c + 1 on is an issue or a stall. An op issued in
+  // cycle c or earlier was counted before the clear and must not appear after it.
+  task automatic count_clear_stop();
+    bit [31:0] ops;
+    bit [31:0] stalls;
+    longint    cycles;
+    int        clear_id;
+    int        read_id;
+
+    for (int trial = 0; trial < 4; trial++) begin
+      write_reg(REG_CONTROL, 32'h2);
+      for (int k = 0; k < 8; k++) begin
+        for (int t = 0; t < 4; t++) queue_op(t, SETVL, 0, 0, 0, 1'b0, 1'b0, 64'd15);
+      end
+      send_interleaved();
+      wait_cycles(40);
+      write_reg(REG_CONTROL, 32'h3);
+      wait_cycles(trial);
+      clear_id = axi_post_write(REG_CONTROL, 32'h6, 4'hF, 0, 0, 0);
+      read_id = axi_post_read(REG_STALLS, 3, 0);
+      axi_wait(clear_id);
+      axi_wait(read_id);
+      read_reg(REG_OPS, ops);
+      stalls = axi_rdata[read_id];
+      cycles = axi_accept_edge[read_id] - axi_accept_edge[clear_id];
+      note($sformatf("clear trial %0d: OPS %0d, STALLS %0d read %0d cycles after the clear", trial, ops, stalls, cycles));
+      check(axi_resp[clear_id] == OKAY && axi_resp[read_id] == OKAY && cycles >= 2,
+            $sformatf("clear trial %0d: clear and STALLS read answered %0d and %0d, %0d cycles apart", trial,
+                      axi_resp[clear_id], axi_resp[read_id], cycles));
+      check(ops <= 1, $sformatf("clear trial %0d: OPS %0d after a COUNT_CLEAR with RUN 0, at most 1 expected", trial, ops));
+      check(64'(ops) + 64'(stalls) == cycles - 1,
+            $sformatf("clear trial %0d: OPS %0d and STALLS %0d read %0d cycles after the clear, expected a sum of %0d",
+                      trial, ops, stalls, cycles, cycles - 1));
+      write_reg(REG_CONTROL, 32'h3);
+      wait_idle();
+    end
   endtask
 
   // RUN TIMING
