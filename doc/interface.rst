@@ -72,7 +72,8 @@ An op is transferred in a cycle with ``op_valid`` and ``op_ready`` both high. ``
 comes from a register and does not depend on ``op_valid`` or ``op_data`` in the same cycle.
 Ops are accepted in order into a one-entry input buffer and then into one four-entry queue per
 thread. When the queue of the thread of the op in the input buffer is full, acceptance stops
-for every thread until that queue has room.
+for every thread until that queue has room. A thread's queue holds four ops, its staged head op
+included, so with issue stopped five ops of one thread, or 17 of four threads, are accepted.
 
 Scalar return (west edge, ``clk``):
 
@@ -102,9 +103,10 @@ Scalar return (west edge, ``clk``):
 
 Returns come only from the accumulator read-out ops ``ACCRET`` and ``ACCRETS``. The returns of
 one thread leave in that thread's op order. ``ret_valid``, ``ret_thread`` and ``ret_data`` hold
-until the beat is taken. The return FIFO holds 8 beats. An op that returns a beat does not
-issue until a return credit is free, so ``ret_ready`` held low stops such ops at issue and never
-stalls a started pipe.
+until the beat is taken. The return FIFO holds 8 beats, the beat offered on the port included.
+An op that returns a beat does not issue until a return credit is free, so eight such ops can
+issue while ``ret_ready`` is low, and ``ret_ready`` held low then stops the next one at issue
+and never stalls a started pipe.
 
 A beat enters the return FIFO in ``I+7`` for an op granted in ``I``. When the FIFO is empty and
 the port is free, the beat is offered on ``ret_valid`` from ``I+8``. On an idle block with
@@ -187,12 +189,14 @@ protocol with these limits:
   write in any order or together, and raises ``s_axi_bvalid`` once the write has been
   performed. ``s_axi_awready`` and ``s_axi_wready`` stay low from the acceptance of a write
   until its response has been taken, and ``s_axi_arready`` likewise for a read.
+- An access accepted at shared edge ``X`` (for a write, the later of its address and data) is
+  performed in the core cycle that ends at edge ``X+2``.
 - ``s_axi_wstrb`` selects the bytes written. Bits [1:0] of an address are ignored.
 - Responses are OKAY (``2'b00``) or SLVERR (``2'b10``). SLVERR answers an access to an
   address that holds no register, and an access that is still open when the AXI domain sees a
   core reset (see `Resets`_). Read data is 0 with SLVERR.
-- A write and a read that are both waiting are performed in the core in the same core cycle,
-  the write first, so the read returns the written value.
+- A write and a read that are both waiting are performed in the same core cycle, the write
+  first, so the read returns the register as the write leaves it.
 
 Scan (south edge): ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]``. In functional
 operation ``scan_en`` is held at 0. The chains are inserted during implementation, and the
@@ -399,8 +403,9 @@ negative value. For example, a part equal to ``2^39 - 1`` reads out as 32767 and
 Illegal ops
 ~~~~~~~~~~~
 
-An op with an opcode that is not in the table is dropped at issue. It sets
-``ERROR.ILLEGAL_OP`` and, when that bit was 0, records its thread in ``ERROR.THREAD``.
+An op with an opcode that is not in the table is dropped at issue. Granted in cycle ``I``, it
+sets ``ERROR.ILLEGAL_OP`` at the end of cycle ``I+1``, and it records its thread in
+``ERROR.THREAD`` when that bit is 0 at the start of ``I+1`` or is cleared in ``I+1``.
 
 Control registers
 -----------------
@@ -425,19 +430,22 @@ clock domain. Fields not listed read as 0 and ignore writes.
        [1] ``COUNT_EN``: the performance counters count.
        [2] ``COUNT_CLEAR``: writing 1 sets every performance counter to 0 at the end of the
        cycle in which the write is performed, so an event of that cycle is not counted; reads as 0.
+       ``CHAIN_LATENCY`` keeps its value.
    * - 0x004
      - ``STATUS``
      - RO
      - 0x1
-     - [0] ``IDLE``: no op is queued or in a pipe and the return FIFO is empty.
-       [7:4] ``QUEUED``: thread t has an op queued. [8] ``MAC_BUSY``, [9] ``ALU_BUSY``,
+     - [0] ``IDLE``: no op is in the input buffer, a queue or a pipe, and the return FIFO is
+       empty. [7:4] ``QUEUED``: thread t has an op in its queue. An op in the input buffer does
+       not count. [8] ``MAC_BUSY``, [9] ``ALU_BUSY``,
        [10] ``LSU_BUSY``: the pipe holds an op.
    * - 0x008
      - ``ERROR``
      - RW1C
      - 0x0
      - [0] ``ILLEGAL_OP``, write 1 to clear. [5:4] ``THREAD``, read only: thread of the
-       first illegal op since ``ILLEGAL_OP`` was last clear, and 0 while ``ILLEGAL_OP`` is 0.
+       first illegal op since ``ILLEGAL_OP`` was last 0 or cleared, and 0 while ``ILLEGAL_OP``
+       is 0.
    * - 0x00C
      - ``FILL_LIMIT``
      - RW
@@ -468,12 +476,13 @@ clock domain. Fields not listed read as 0 and ignore writes.
      - ``OPS``
      - RO
      - 0x0
-     - ops issued, ``SETVL`` and ``SETMASK`` included
+     - ops issued, ``SETVL`` and ``SETMASK`` included. Illegal ops are not counted.
    * - 0x024
      - ``STALLS``
      - RO
      - 0x0
-     - cycles in which some thread has an op queued and none issues
+     - cycles in which some thread has an op in its queue, as for ``QUEUED``, and none issues.
+       A cycle in which an illegal op is dropped counts.
    * - 0x028
      - ``CHAIN_LATENCY``
      - RO
@@ -488,11 +497,11 @@ clock domain. Fields not listed read as 0 and ignore writes.
 
 The counters are 32 bits wide and wrap. They count in the same cycles whether or not a
 counter is being read. A read returns a counter's value at the start of the core cycle in
-which it is performed, so a ``CYCLES`` read performed n cycles after the cycle of a
-``COUNT_CLEAR`` returns n - 1. Every counter takes its event in the event's own cycle: an op
-issued, or a stalled cycle, in core cycle n is counted at the end of cycle n, so a read
-performed in cycle n + 1 includes it, and a ``COUNT_CLEAR`` in cycle n + 1 clears it after it
-was counted.
+which it is performed, or 0 when a ``COUNT_CLEAR`` is performed in that cycle, so a ``CYCLES``
+read performed n cycles after the cycle of a ``COUNT_CLEAR`` returns n - 1. Every counter takes
+its event in the event's own cycle: an op issued, or a stalled cycle, in core cycle n is counted
+at the end of cycle n, so a read performed in cycle n + 1 includes it, and a ``COUNT_CLEAR`` in
+cycle n + 1 clears it after it was counted.
 The MAC busy share of a workload is ``100 * MAC_BEATS / CYCLES`` over a window that starts
 with a ``COUNT_CLEAR``. With one MAC lane a beat takes two cycles in the
 pipe and counts in both.
@@ -535,7 +544,9 @@ until the ready rises, and is then accepted normally.
 
 ``s_axi_aresetn`` resets the AXI domain alone. The core keeps running, and its control
 registers keep their values. A transaction that the AXI port has accepted and not yet answered
-is lost without a response.
+gets no response. A write whose address and data were both accepted at or before the edge that
+samples ``s_axi_aresetn`` low is still performed. A write with only its address or only its data
+accepted is not.
 
 While ``s_axi_aresetn`` is asserted, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
 ``s_axi_bvalid`` and ``s_axi_rvalid`` are low.
@@ -595,7 +606,7 @@ Requests that meet
    * - AXI write and read waiting together
      - the write is performed first
    * - ``ERROR`` write-one-to-clear and a new illegal op in one cycle
-     - the new error stays set
+     - the new error stays set, and ``THREAD`` takes the new op's thread
    * - ``COUNT_CLEAR`` and a counted event in one cycle
      - the counter is 0 afterwards. An event of the cycle before is counted ahead of the clear.
    * - AXI transfer and core reset

@@ -113,7 +113,16 @@ The pipes take new ops as follows.
   accumulated (issue at least ``r*n + d + 2`` cycles after that op's issue). ``ACCWR`` and
   ``ACCWRS`` wait while a ``VMUL`` or ``VMULC`` still has a beat to put on the result bus.
 - ALU: ``r*n`` cycles after an element op or compare, ``8+n`` cycles after a permute.
-- LSU: when the LSU raises ``ready``.
+- LSU: the next LSU op can issue the following number of cycles after an LSU op of ``n``
+  beats (the figure at VL 16 in parentheses), or one cycle later when the LSU holds it back for
+  a waiting fill or drain.
+
+  - ``VLD`` and unsplit ``VLDS``: ``n``, at least 2 (8).
+  - Split ``VLDS``: ``2n`` (16).
+  - ``VLDX``: ``2n+2`` (18).
+  - ``VST``: ``n+5`` at an even base and ``n+6`` at an odd base (13 and 14).
+  - ``VSTS``: ``2n+4`` (20), or ``4n+4`` when split (36).
+  - ``VSTX``: ``4n+4+d`` (36, or 37 with both sources in one bank).
 
 Issue
 -----
