@@ -7,6 +7,9 @@ complex multiply-accumulate pipe with 40-bit accumulators, an ALU and permute pi
 load-store unit on an 8 KB data memory that the fabric fills and drains. The register file
 holds eight vectors per thread in four 64x64 two-port macros, and the data memory is four
 256x64 macros. An AXI4-Lite port at 400 MHz holds the control and performance registers.
+The MAC pipe has one complex lane (`MAC_LANES = 1`) and takes 16 cycles for a 16-element
+multiply-accumulate, half the planned rate, because synthesis gave 57,484 cells with two lanes
+and 50,803 with one against the estimate of 50,000.
 
 ![Routed block of run 23, registers coloured by unit and spare cells in black](runs/23-release.png)
 
@@ -47,7 +50,7 @@ typical-only views, so paths through them, power and IR drop are estimates.
 | SLVT share of cells | 28% | 2.14% | 23 | 2.32% |
 | clock-pin slew at TT | 60 ps | 50.9 ps | 23 | 41.8 ps |
 | accumulate loop at SS, one cycle | 0 ps | +202.9 ps (SPEF read back), 18 cells deep, 640 registers with their RTL names in the RTL, the synthesized netlist and the final database | 23 | +227.2 ps, 18 cells |
-| MAC busy share, sustained four-thread workload | 85% | 100.0% | bench `+test=workload`, run 23 | 100.0% |
+| MAC busy share, sustained four-thread workload, one MAC lane (16 cycles a 16-element multiply-accumulate) | 85% | 100.0% | bench `+test=workload`, run 23 | 100.0% |
 | load to chain, no bank conflict | 8 cycles | 6 cycles | bench `+test=chain`, run 23 | 6 cycles |
 | planned size | 51,000 cells | 46,537 after synthesis, 50,194 routed | 23 | 46,537 and 48,650 |
 | power the design controls at TT, workload (`power_mw` less `macro_power_mw`) | 10.3 mW | 9.52 mW (estimate), 0.09 mW of it the spare cells | 23 | 9.17 mW |
