@@ -618,4 +618,5 @@ element writes. Each element write is atomic, and nothing enters a read-modify-w
 
 Fill and drain requests take the data banks in the cycles that the LSU does not use. When a
 fill or drain request has waited ``FILL_LIMIT`` cycles, the next LSU op is held at issue for
-one cycle so that the request is granted. A started LSU op is never held or pre-empted.
+one cycle so that the request is granted. A request that follows a request of the other port on
+its word waits until that one is granted. A started LSU op is never held or pre-empted.

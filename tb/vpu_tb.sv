@@ -320,18 +320,26 @@ module vpu_tb;
     bit [63:0] data;
   } fill_t;
 
-  fill_t  fill_q[$];
-  bit     fill_taken;
-  bit     fill_flush;
-  int     fill_gap_pct;
-  longint fill_start_cycle;
-  longint fills_accepted;
-  longint fill_wait;
-  longint fill_wait_max;
+  typedef struct {
+    bit [9:0]  address;
+    bit [63:0] data;
+    longint    accepted;  // edge that took the fill
+  } fill_record_t;
+
+  fill_t        fill_q[$];
+  fill_record_t fill_log[$];
+  bit           fill_taken;
+  bit           fill_flush;
+  int           fill_gap_pct;
+  longint       fill_start_cycle;
+  longint       fills_accepted;
+  longint       fill_wait;
+  longint       fill_wait_max;
 
   always @(negedge clk) begin
     if (fill_flush) begin
       fill_q.delete();
+      fill_log.delete();
       fill_valid = 1'b0;
       fill_taken = 1'b0;
       fill_flush = 1'b0;
@@ -357,6 +365,7 @@ module vpu_tb;
       if (fill_ready) begin
         fill_taken = 1'b1;
         fills_accepted++;
+        fill_log.push_back('{address: fill_addr, data: fill_data, accepted: cycle + 1});
       end else begin
         fill_wait++;
         if (fill_wait > fill_wait_max) fill_wait_max = fill_wait;
@@ -378,6 +387,7 @@ module vpu_tb;
     bit [9:0]  address;
     bit [63:0] data;
     longint    cycle;
+    longint    accepted;  // edge that took the request
   } drain_answer_t;
 
   bit [9:0]      drain_q[$];
@@ -440,7 +450,8 @@ module vpu_tb;
           drain_service_max = cycle - (accepted > drain_last_answer ? accepted : drain_last_answer);
         end
         drain_last_answer = cycle;
-        drain_answers.push_back('{address: drain_outstanding.pop_front(), data: drain_data, cycle: cycle});
+        drain_answers.push_back('{address: drain_outstanding.pop_front(), data: drain_data, cycle: cycle,
+                                  accepted: accepted + 1});
       end
     end
 
@@ -2274,6 +2285,7 @@ module vpu_tb;
     expect_reg(REG_STATUS, 32'h1, "STATUS when idle");
 
     count_clear_stop();
+    count_clear_beats();
   endtask
 
   // A COUNT_CLEAR that also writes RUN 0 while every thread has SETVL ops queued. The clear is
@@ -2314,6 +2326,66 @@ module vpu_tb;
       write_reg(REG_CONTROL, 32'h3);
       wait_idle();
     end
+  endtask
+
+  // BEATS AROUND A COUNT_CLEAR
+  // A write taken at shared edge X is performed in cycle X+1, so the clear keeps only the events
+  // of cycle X+2 and later. An op taken at edge k on an idle block is granted in cycle k+2 and
+  // its first beat enters the pipe in cycle k+6. With VL 4 the ALU takes its two beats in k+6
+  // and k+7, and the single MAC lane holds each beat for two cycles, counted in k+6 to k+9.
+  task automatic count_clear_beats();
+    bit [5:0]  opcodes[2];
+    bit [11:0] counters[2];
+    int        spans[2];
+    string     names[2];
+
+    opcodes = '{VADD, VMUL};
+    counters = '{REG_ALU_BEATS, REG_MAC_BEATS};
+    spans = '{2, 4};
+    names = '{"ALU_BEATS", "MAC_BEATS"};
+    send_op(0, SETVL, 0, 0, 0, 1'b0, 1'b0, 64'd3);
+    wait_idle();
+
+    foreach (opcodes[p]) begin
+      string figures;
+      figures = "";
+      for (int lead = -10; lead <= 2; lead++) begin
+        bit [31:0] beats;
+        int        clear_id;
+        longint    base;
+        longint    offset;
+        int        expected;
+
+        // clear at X = base + 13, op at k = X + lead
+        while (s_axi_aclk != 1'b0) @(negedge clk);
+        base = cycle;
+        axi_start_cycle = base + 12;
+        op_start_cycle = base + 12 + lead;
+        clear_id = axi_post_write(REG_CONTROL, 32'h7, 4'hF, 0, 0, 0);
+        send_op(0, opcodes[p], 1, 2, 3, 1'b0, 1'b0, 64'd0);
+        axi_wait(clear_id);
+        wait_idle();
+        axi_start_cycle = 0;
+        op_start_cycle = 0;
+        read_reg(counters[p], beats);
+
+        offset = op_taken_edge - axi_accept_edge[clear_id];
+        expected = 0;
+        for (int c = 0; c < spans[p]; c++) if (offset + 6 + c >= 2) expected++;
+        figures = {figures, $sformatf(" %0d", beats)};
+        check(axi_resp[clear_id] == OKAY && offset == lead,
+              $sformatf("%s sweep: clear answered %0d, op taken %0d cycles from the clear's edge, %0d intended",
+                        names[p], axi_resp[clear_id], offset, lead));
+        check(beats == expected,
+              $sformatf("%s %0d with the op taken %0d edges from the COUNT_CLEAR's shared edge, expected %0d",
+                        names[p], beats, offset, expected));
+        @(negedge clk);
+      end
+      note($sformatf("%s after a COUNT_CLEAR, op taken at X-10 to X+2:%s", names[p], figures));
+    end
+
+    send_op(0, SETVL, 0, 0, 0, 1'b0, 1'b0, 64'd15);
+    wait_idle();
   endtask
 
   // RUN TIMING
@@ -2727,6 +2799,148 @@ module vpu_tb;
     end
   endtask
 
+  // FILL AND DRAIN ORDER ON ONE WORD
+  // Thread t keeps the LSU busy with loads and stores on words 128t to 128t+127, and fills and
+  // drains go to words 600 to 999. Each case offers a burst of fills and a burst of drains of
+  // other words, then a fill and a drain of one word, the drain offered from two cycles before
+  // to two cycles after the fill. Queued bursts and busy banks then set the order of grants.
+  int order_ops_sent;
+  int order_serial;
+
+  function automatic void order_lsu_op();
+    int t;
+    int step;
+    t = order_ops_sent % 4;
+    step = order_ops_sent / 4;
+    case (step % 3)
+      0: send_op(t, VLD, 1, 0, 0, 1'b0, 1'b0, lsu_scalar(256 * t + 16 * (step % 8), 0));
+      1: send_op(t, VLDS, 2, 0, 0, 1'b0, 1'b0, lsu_scalar(256 * t + step % 16, 3));
+      default: send_op(t, VST, 0, 1, 0, 1'b0, 1'b0, lsu_scalar(256 * t + 128 + 16 * (step % 8), 0));
+    endcase
+    order_ops_sent++;
+  endfunction
+
+  function automatic bit [63:0] order_data();
+    order_serial++;
+    return {32'(order_serial) * 32'h9E37_79B9, ~32'(order_serial) * 32'h85EB_CA6B};
+  endfunction
+
+  // Keeps four LSU ops waiting at the op port while a cycle passes.
+  task automatic order_step();
+    while (op_pending.size() < 4) order_lsu_op();
+    @(negedge clk);
+  endtask
+
+  task automatic order_round(input int limit, input int cases);
+    int        leads[6];
+    bit [63:0] start_words[1024];
+    int        drains_sent;
+    int        waited;
+    int        pairs[3];
+    int        pair_failures[3];
+    int        mismatches;
+    string     kinds[3];
+
+    leads = '{0, 1, 0, -1, 2, -2};
+    kinds = '{"at the fill's edge", "1 to 4 cycles after the fill", "1 to 4 cycles before the fill"};
+    write_reg(REG_FILL_LIMIT, limit);
+    wait_fills();
+    for (int w = 0; w < 1024; w++) start_words[w] = model.mem[w];
+    fill_log.delete();
+    drain_answers.delete();
+    drains_sent = 0;
+
+    for (int i = 0; i < cases; i++) begin
+      int     fill_burst;
+      int     drain_burst;
+      int     shift;
+      int     word;
+      longint base;
+
+      fill_burst = i % 6;
+      drain_burst = (i / 6) % 4;
+      shift = fill_burst - drain_burst + leads[(i / 24) % 6];
+      word = 600 + (37 * i) % 400;
+      while (fill_q.size() != 0 || fill_valid || drain_q.size() != 0 || drain_req_valid || drain_outstanding.size() != 0) begin
+        order_step();
+      end
+
+      // burst, then the pair
+      base = cycle + 2;
+      fill_start_cycle = base + (shift < 0 ? -shift : 0);
+      drain_start_cycle = base + (shift > 0 ? shift : 0);
+      for (int k = 0; k < fill_burst; k++) fill_word(600 + (37 * i + 8 * k + 8 + (i + k) % 4) % 400, order_data());
+      fill_word(word, order_data());
+      for (int k = 0; k < drain_burst; k++) drain_q.push_back(10'(600 + (37 * i + 8 * k + 200 + (i + 2 * k + 1) % 4) % 400));
+      drain_q.push_back(10'(word));
+      drains_sent += drain_burst + 1;
+      order_step();
+    end
+
+    waited = 0;
+    while (drain_answers.size() < drains_sent && waited < 2000) begin
+      order_step();
+      waited++;
+    end
+    check(drain_answers.size() == drains_sent,
+          $sformatf("FILL_LIMIT %0d: %0d of %0d drains answered", limit, drain_answers.size(), drains_sent));
+
+    // expected word from the port order
+    pairs = '{0, 0, 0};
+    pair_failures = '{0, 0, 0};
+    mismatches = 0;
+    foreach (drain_answers[i]) begin
+      int        w;
+      bit [63:0] expected;
+      longint    nearest;
+      int        kind;
+      string     neighbour;
+      w = drain_answers[i].address;
+      expected = start_words[w];
+      nearest = NEVER;
+      foreach (fill_log[f]) begin
+        if (fill_log[f].address == w) begin
+          longint distance;
+          if (fill_log[f].accepted <= drain_answers[i].accepted) expected = fill_log[f].data;
+          distance = drain_answers[i].accepted - fill_log[f].accepted;
+          if ((distance < 0 ? -distance : distance) < (nearest < 0 ? -nearest : nearest)) nearest = distance;
+        end
+      end
+      kind = nearest == 0 ? 0 : (nearest >= 1 && nearest <= 4) ? 1 : (nearest >= -4 && nearest <= -1) ? 2 : -1;
+      if (kind >= 0) pairs[kind]++;
+      if (drain_answers[i].data != expected) begin
+        mismatches++;
+        if (kind >= 0) pair_failures[kind]++;
+        if (nearest == NEVER) neighbour = "no fill of the word in this round";
+        else neighbour = $sformatf("nearest fill of the word taken at edge %0d", drain_answers[i].accepted - nearest);
+        check(1'b0, $sformatf("FILL_LIMIT %0d: drain of word %0d taken at edge %0d returned %016h, expected %016h, %s",
+                              limit, w, drain_answers[i].accepted, drain_answers[i].data, expected, neighbour));
+      end
+    end
+    note($sformatf("FILL_LIMIT %0d: %0d drains in %0d cases, %0d differ; drain %s %0d (%0d differ), %s %0d (%0d differ), %s %0d (%0d differ)",
+                   limit, drain_answers.size(), cases, mismatches, kinds[0], pairs[0], pair_failures[0], kinds[1], pairs[1],
+                   pair_failures[1], kinds[2], pairs[2], pair_failures[2]));
+    foreach (pairs[kind]) begin
+      check(pairs[kind] >= 8, $sformatf("FILL_LIMIT %0d: only %0d drains %s", limit, pairs[kind], kinds[kind]));
+    end
+  endtask
+
+  task automatic fill_drain_order();
+    int limits[4];
+    limits = '{0, 1, 16, 64};
+    fill_random(600, 400, 32768);
+    wait_fills();
+    order_ops_sent = 0;
+    order_serial = 0;
+    foreach (limits[r]) order_round(limits[r], 144);
+    wait_idle();
+    wait_fills();
+    fill_start_cycle = 0;
+    drain_start_cycle = 0;
+    check_memory(600, 400, "words filled around drains");
+    write_reg(REG_FILL_LIMIT, 32'h10);
+  endtask
+
   task automatic test_fill();
     int limits[4];
     watchdog_limit = 60000;
@@ -2797,6 +3011,8 @@ module vpu_tb;
     end
     fill_start_cycle = 0;
     drain_start_cycle = 0;
+
+    fill_drain_order();
   endtask
 
   // HAZARDS
