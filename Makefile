@@ -444,4 +444,3 @@ signoff: handoff
 FORCE:
 
 include checks/checks.mk
-include eco/eco.mk

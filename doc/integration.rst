@@ -173,10 +173,11 @@ A metal-only fix is made as an ECO on the released routed database:
 - the ECO's own ``signoff`` configuration keeps the released database's base layers in a
   ``[frozen]`` table and proves the new netlist equal to the patched RTL's.
 
-``eco/README.rst`` gives the steps and the change-list format. The one fix tried so far, ``OPS``
-and ``STALLS`` counting in their own cycle, is a trial and not part of the release: on release
-1.2's database it took four spares of two clusters and rerouted 61 nets in 20 minutes on 12
-threads (27 GB), with setup +46.2 ps at SS (run 26, ``runs/25-eco-trial.rst``).
+``eco/README.rst`` gives the steps and the change-list format. The one fix made so far, ``OPS``
+and ``STALLS`` counting in their own cycle, took four spares of two clusters on release 1.2's
+database and rerouted 61 nets in 20 minutes on 12 threads (27 GB), with setup +46.2 ps at SS
+(run 26, ``runs/25-eco-trial.rst``). Release 1.3 carries that change in its RTL and was laid
+out afresh, so the ECO's scripts run at commit ``b2fe148``.
 
 The only masks that change are metal and via layers. A copy of the block that takes the fix
 needs new views (GDS, netlist, SPEF, Liberty), and its outline, pins and abstract stay as they

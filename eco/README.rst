@@ -1,6 +1,12 @@
 Metal-only ECOs
 ===============
 
+The fix kept here, for ``OPS`` and ``STALLS``, was made on release 1.2's routed database and
+runs at commit ``b2fe148``. Release 1.3 carries the change in its RTL and was laid out afresh,
+so the patch no longer applies to the tree, and the Makefile no longer includes ``eco/eco.mk``.
+The scripts, the change list and the sign-off configuration stay as the method for the next
+fix after a freeze.
+
 The routed block carries clusters of spare cells for fixes after the layout is frozen. Each
 cluster has a tie cell (``spare_<n>_tie``, net ``spare_<n>_low``) and one kit of spares, named
 ``spare_<n>_<kind>_<copy>``: inverters, a strong inverter (``driver``), a buffer, NAND2, NOR2,

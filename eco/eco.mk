@@ -1,8 +1,9 @@
 # METAL-ONLY ECO
 # 'make eco-trial' builds the OPS and STALLS fix in build/eco/ops_stalls: a patched copy of the
 # working files, its synthesis and bench, the ECO on the routed base and the ECO's own signoff
-# run from inside the copy. It is not part of 'make signoff'. Each step runs again only when
-# its inputs change.
+# run from inside the copy. Each step runs again only when its inputs change. The RTL holds the
+# change since release 1.3, so the Makefile no longer includes this file. It runs at commit
+# b2fe148, whose Makefile does.
 ECO_NAME := ops_stalls
 ECO_DIR := $(PROJECT_DIR)/build/eco/$(ECO_NAME)
 ECO_SRC := $(ECO_DIR)/src
