@@ -258,9 +258,10 @@ registered, so no arc of the timing model passes through a macro.
 Figures
 -------
 
-Run 23, the signed-off run of release 1.2, passed ``signoff`` and every project check, and its
+Run 27, the signed-off run of release 1.3, passed ``signoff`` and every project check, and its
 databases passed the release bars. The insertion figures below are those a modem should balance
-against. Release 1.1's figures are those of run 20, and release 1.0's those of runs 12 and 13.
+against. Release 1.2's figures are those of run 23, release 1.1's those of run 20, and release
+1.0's those of runs 12 and 13.
 
 .. list-table::
    :header-rows: 1
@@ -270,65 +271,65 @@ against. Release 1.1's figures are those of run 20, and release 1.0's those of r
      - limit
      - run
    * - ``clk`` insertion and skew at SS (project check, SPEF read back)
-     - 308.8 ps and 74.0 ps
+     - 315.0 ps and 70.1 ps
      - 350 ps and 80 ps
-     - run 23
+     - run 27
    * - ``clk`` insertion and skew at FF (project check, SPEF read back)
-     - 216.8 ps and 53.4 ps
+     - 219.0 ps and 52.4 ps
      - reported only
-     - run 23
+     - run 27
    * - ``s_axi_aclk`` insertion and skew at SS and FF (project check, SPEF read back)
-     - 306.2 and 5.4 ps at SS, 205.5 and 4.5 ps at FF
+     - 280.7 and 7.5 ps at SS, 189.6 and 6.7 ps at FF
      - 350 ps and 80 ps at SS
-     - run 23
+     - run 27
    * - mean ``clk`` arrival at the registers, SS, TT and FF (signoff)
-     - 258.2, 206.1 and 179.0 ps
+     - 263.5, 208.8 and 180.1 ps
      - reported only
-     - run 23
+     - run 27
    * - mean ``s_axi_aclk`` arrival at the registers, SS, TT and FF (signoff)
-     - 285.2, 224.3 and 191.2 ps
+     - 260.8, 205.5 and 175.6 ps
      - reported only
-     - run 23
+     - run 27
    * - largest offset of a ``clk`` port register from the mean arrival, SS
-     - 39.7 ps
+     - 21.7 ps
      - 62.5 ps
-     - run 23
+     - run 27
    * - worst setup at SS through the west, north and AXI ports
-     - +173.6, +46.1 and +1,082.3 ps
+     - +159.1, +50.7 and +1,125.7 ps
      - 0 ps
-     - run 23
+     - run 27
    * - worst hold at FF through the west, north and AXI ports
-     - +21.0, +34.2 and +13.0 ps
+     - +13.4, +13.7 and +14.0 ps
      - 0 ps
-     - run 23
+     - run 27
    * - setup at SS, ``func``
-     - +49.3 ps
+     - +49.1 ps
      - 0 ps
-     - run 23
+     - run 27
    * - hold at FF, ``func`` and ``shift``
-     - +5.4 ps
+     - +5.0 ps
      - 0 ps
-     - run 23
+     - run 27
    * - scan flip-flops in 8 chains, spares included
-     - 9,402
+     - 9,410
      -
-     - run 23
+     - run 27
    * - chain lengths
-     - 1,331 on chains 0 to 5, 1,329 on chain 6, 87 on chain 7
+     - 1,332 on chains 0 to 5, 1,331 on chain 6, 87 on chain 7
      -
-     - run 23
+     - run 27
    * - spare cells and ties
-     - 876 and 87, 116.3 um2, reach 20.9 to 23.0 um by kind
+     - 906 and 90, 120.3 um2, reach 21.0 to 23.0 um by kind
      - 2% of the cell area, 30 um
-     - run 23
+     - run 27
    * - power at TT and 800 MHz, sustained workload (estimate)
-     - 56.08 mW, 9.52 mW of it in the placed cells, 0.09 mW of that in the spares
+     - 56.10 mW, 9.54 mW of it in the placed cells, 0.09 mW of that in the spares
      -
-     - run 23
+     - run 27
    * - static drop on ``VDD`` and ``VSS`` (estimate)
-     - 1.52% and 1.49%, at register-file bank 1
+     - 1.88% at a clock buffer and 1.49% at register-file bank 1
      - 2.5%
-     - run 23
+     - run 27
 
 Hand-off views
 --------------
@@ -342,7 +343,8 @@ clock gates untimed: with ``scan_en`` held at 1, OpenSTA passes no rising edge t
 clock gate whose SE pin is 1, so those registers have no clock there. ``signoff`` times them, and
 the ``shift`` hold figure under `Figures`_ is its figure. The GDS holds the
 SRAM macros as empty cells, because the kit has no layout for them. The last column gives the tool
-that reads each view back, and what it found in run 23 (the same as in runs 09, 10, 12, 13 and 20).
+that reads each view back, and what it found in run 27 (the same as in runs 09, 10, 12, 13, 20
+and 23).
 
 .. list-table::
    :header-rows: 1

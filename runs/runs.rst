@@ -288,3 +288,14 @@ Hold, overflow and DRC are not measured before global routing and the clock tree
      - 0
      - 7,562
      - ``25-eco-trial.rst``
+   * - 27
+     - release 1.3: the RTL repair of the fill and drain order and of the counters' event
+       cycle, laid out afresh at ``8fba49f`` and judged at ``cc29380``; SIGNOFF PASS with every
+       project check passing
+     - +49.1 after the ECO stage, extracted
+     - 0
+     - +5.0 at FF
+     - 0
+     - 0
+     - 7,603
+     - ``27-release.rst``

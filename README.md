@@ -11,59 +11,60 @@ The MAC pipe has one complex lane (`MAC_LANES = 1`) and takes 16 cycles for a 16
 multiply-accumulate, half the planned rate, because synthesis gave 57,484 cells with two lanes
 and 50,803 with one against the estimate of 50,000.
 
-![Routed block of run 23, registers coloured by unit and spare cells in black](runs/23-release.png)
+![Routed block of run 27, registers coloured by unit and spare cells in black](runs/27-release.png)
 
-Release 1.2 is the current release: commit `e08bb9e`, signed off by run 23, a `make signoff
-RECORD=1` from a clean clone with the locked copy beside it, which ran through once to SIGNOFF
-PASS (28 checks passed) with every project check passing and `signoff/pending` empty;
-`signoff run --release` on its databases gave SIGNOFF PASS as well (see Release 1.2). It keeps
-release 1.1's function, outline, clock and targets, and adds 963 spare cells and ties for
-metal-only fixes, on a flow that gives the same databases from the same commit: a second clean
-run of `e08bb9e` (run 24) matched run 23 stage for stage (`runs/21-repeatability.rst`). Release
-1.1, commit `98b84c3` (run 20), and release 1.0, commit `dac7c22` (runs 12 and 13), stay
-buildable from their commits. The RTL is frozen from commit `988dc6a`, with two later changes:
-`RUN` registered in the issue unit (`2060cc8`), which a report called for, and six clock gates
-in the issue unit for release 1.1 (`4c65086`), reviewed first (design review rows R19 to R23).
+Release 1.3 is the current release: commit `cc29380`, signed off by run 27, a `make signoff
+RECORD=1` whose flow ran in a clean clone of the RTL repair `8fba49f`, judged at `cc29380`
+(which changes no stage's input), to SIGNOFF PASS (28 checks passed) with every project check
+passing and `signoff/pending` empty; `signoff run --release` on its databases gave SIGNOFF PASS
+as well (see Release 1.3). It keeps release 1.2's outline, clock, targets and spare cells, and
+repairs two faults of the RTL: fills and drains of one word now keep their port order, and
+every performance counter takes its event in the event's own cycle. Release 1.2, commit
+`e08bb9e` (run 23), release 1.1, commit `98b84c3` (run 20), and release 1.0, commit `dac7c22`
+(runs 12 and 13), stay buildable from their commits. The RTL is frozen from commit `988dc6a`,
+with three later changes: `RUN` registered in the issue unit (`2060cc8`), which a report called
+for, six clock gates in the issue unit for release 1.1 (`4c65086`), reviewed first (design
+review rows R19 to R23), and the repair of release 1.3 (`8fba49f`).
 
 ## Targets and results
 
-Figures are from run 23 (`runs/23-release.rst`), the `make signoff RECORD=1` run of commit
-`e08bb9e` from a clean clone, timed by `signoff` with extracted parasitics, unless the row names
-another run; the last column gives release 1.1's figure (run 20). The SRAM macros have
+Figures are from run 27 (`runs/27-release.rst`), the `make signoff RECORD=1` run of release
+1.3, timed by `signoff` with extracted parasitics, unless the row names another run; the last
+column gives release 1.2's figure (run 23). The SRAM macros have
 typical-only views, so paths through them, power and IR drop are estimates.
 
-| target | limit | measured | run | release 1.1 |
+| target | limit | measured | run | release 1.2 |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns | setup WNS +49.3 ps (target +25 ps) | 23 | +54.1 ps |
-| hold at FF | 0 ps | +5.4 ps; TT +9.1 ps, SS +16.3 ps | 23 | +3.6 ps |
-| AXI clock, synchronous to the core clock | 2.5 ns | met in the same run | 23 | met |
-| scan shift | 100 MHz | setup +7.42 ns; hold as in `func` | 23 | +7.44 ns |
-| insertion delay, skew at SS | 350 ps, 80 ps | `clk` 308.8 ps and 74.0 ps, `s_axi_aclk` 306.2 ps and 5.4 ps (project check, SPEF read back) | 23 | 309.4 and 60.4 ps, 305.5 and 4.2 ps |
-| port-register offset of `clk` from the mean | 62.5 ps | 39.7 ps at SS | 23 | 23.0 ps |
-| west port budget (op input, scalar return, `rst_n`) | 500 ps | worst setup +173.6 ps, hold +21.0 ps (`make port-margins`) | 23 | +184.6 and +15.5 ps |
-| north port budget (fill, drain) | 625 ps | worst setup +46.1 ps, hold +34.2 ps | 23 | +139.5 and +9.0 ps |
-| AXI port budget | 1,000 ps | worst setup +1,082.3 ps, hold +13.0 ps | 23 | +1,111.6 and +12.6 ps |
-| outline, width to height | 1.25:1 | 1.2500, die 163.688 x 130.950 um (21,435 um2), frozen | 23 | the same |
-| starting utilization | 53% | 52.63% (project check); 53.19% with the spares (spare-cell check) | 23 | 52.63% |
-| signal layers | M1 to M7 | routed on M2 to M7, 0 DRC, LVS and routing checks pass | 23 | the same |
-| static IR drop per rail | 2.5% | 1.52% (estimate) | 23 | 1.51% |
-| SLVT share of cells | 28% | 2.14% | 23 | 2.32% |
-| clock-pin slew at TT | 60 ps | 50.9 ps | 23 | 41.8 ps |
-| accumulate loop at SS, one cycle | 0 ps | +202.9 ps (SPEF read back), 18 cells deep, 640 registers with their RTL names in the RTL, the synthesized netlist and the final database | 23 | +227.2 ps, 18 cells |
-| MAC busy share, sustained four-thread workload, one MAC lane (16 cycles a 16-element multiply-accumulate) | 85% | 100.0% | bench `+test=workload`, run 23 | 100.0% |
-| load to chain, no bank conflict | 8 cycles | 6 cycles | bench `+test=chain`, run 23 | 6 cycles |
-| planned size | 51,000 cells | 46,537 after synthesis, 50,194 routed | 23 | 46,537 and 48,650 |
-| power the design controls at TT, workload (`power_mw` less `macro_power_mw`) | 10.3 mW | 9.52 mW (estimate), 0.09 mW of it the spare cells | 23 | 9.17 mW |
-| clock network power at TT, workload (`clock_power_mw`) | 3.5 mW | 2.76 mW (estimate) | 23 | 2.63 mW |
-| power at TT, sustained workload (`power_mw`) | | 56.08 mW (estimate), 46.56 mW of it the SRAM models and the specification's SRAM power | 23 | 55.73 mW |
-| spare cells, share of the standard-cell area | 2% | 876 spares and 87 ties, 116.3 um2, 1.54% | 23 | none |
-| spare reach by kind, Manhattan | 30 um | 20.9 to 23.0 um; 18.0 um for the AXI flip-flops | 23 | none |
-| repeatability, two clean runs of one commit | the same databases | equal stage by stage (see Release 1.2) | 23, 24 | not repeated (runs 16 and 20 against 17 to 19) |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns | setup WNS +49.1 ps (target +25 ps) | 27 | +49.3 ps |
+| hold at FF | 0 ps | +5.0 ps; TT +9.5 ps, SS +13.4 ps | 27 | +5.4 ps |
+| AXI clock, synchronous to the core clock | 2.5 ns | met in the same run | 27 | met |
+| scan shift | 100 MHz | setup +7.41 ns; hold as in `func` | 27 | +7.42 ns |
+| insertion delay, skew at SS | 350 ps, 80 ps | `clk` 315.0 ps and 70.1 ps, `s_axi_aclk` 280.7 ps and 7.5 ps (project check, SPEF read back) | 27 | 308.8 and 74.0 ps, 306.2 and 5.4 ps |
+| port-register offset of `clk` from the mean | 62.5 ps | 21.7 ps at SS | 27 | 39.7 ps |
+| west port budget (op input, scalar return, `rst_n`) | 500 ps | worst setup +159.1 ps, hold +13.4 ps (`make port-margins`) | 27 | +173.6 and +21.0 ps |
+| north port budget (fill, drain) | 625 ps | worst setup +50.7 ps, hold +13.7 ps | 27 | +46.1 and +34.2 ps |
+| AXI port budget | 1,000 ps | worst setup +1,125.7 ps, hold +14.0 ps | 27 | +1,082.3 and +13.0 ps |
+| outline, width to height | 1.25:1 | 1.2500, die 163.688 x 130.950 um (21,435 um2), frozen | 27 | the same |
+| starting utilization | 53% | 52.84% (project check); 53.42% with the spares (spare-cell check) | 27 | 52.63% and 53.19% |
+| signal layers | M1 to M7 | routed on M2 to M7, 0 DRC, LVS and routing checks pass | 27 | the same |
+| static IR drop per rail | 2.5% | 1.88% (estimate) | 27 | 1.52% |
+| SLVT share of cells | 28% | 2.04% | 27 | 2.14% |
+| clock-pin slew at TT | 60 ps | 38.6 ps | 27 | 50.9 ps |
+| accumulate loop at SS, one cycle | 0 ps | +140.5 ps (SPEF read back), 17 cells deep, 640 registers with their RTL names in the RTL, the synthesized netlist and the final database | 27 | +202.9 ps, 18 cells |
+| MAC busy share, sustained four-thread workload, one MAC lane (16 cycles a 16-element multiply-accumulate) | 85% | 100.0% | bench `+test=workload`, run 27 | 100.0% |
+| load to chain, no bank conflict | 8 cycles | 6 cycles | bench `+test=chain`, run 27 | 6 cycles |
+| planned size | 51,000 cells | 47,063 after synthesis, 50,611 routed | 27 | 46,537 and 50,194 |
+| power the design controls at TT, workload (`power_mw` less `macro_power_mw`) | 10.3 mW | 9.54 mW (estimate), 0.09 mW of it the spare cells | 27 | 9.52 mW |
+| clock network power at TT, workload (`clock_power_mw`) | 3.5 mW | 2.67 mW (estimate) | 27 | 2.76 mW |
+| power at TT, sustained workload (`power_mw`) | | 56.10 mW (estimate), 46.56 mW of it the SRAM models and the specification's SRAM power | 27 | 56.08 mW |
+| spare cells, share of the standard-cell area | 2% | 906 spares and 90 ties, 120.3 um2, 1.58% | 27 | 876 and 87, 1.54% |
+| spare reach by kind, Manhattan | 30 um | 21.0 to 23.0 um; 17.9 um for the AXI flip-flops | 27 | 20.9 to 23.0 um; 18.0 um |
+| repeatability, two clean runs of one commit | the same databases | not repeated for release 1.3 | 27 | runs 23 and 24 equal stage by stage |
 
 ## Status
 
 The lists were written for release 1.0 (runs 12 and 13); where a figure has moved, release
-1.1's run 20 or release 1.2's run 23 is named beside it.
+1.1's run 20, release 1.2's run 23 or release 1.3's run 27 is named beside it.
 
 Closed:
 
@@ -127,7 +128,11 @@ Closed:
 - the ECO stage's setup repair to 35 ps by sizing and swapping only, and its class of nets taken
   off by the incremental global route, ran in a clean run: in run 23 it made 4 cells larger or
   faster, added 1 hold buffer and rerouted 28 nets (7 taken off by the global route, 0 others),
-  from -4.7 to +46.1 ps of setup and -0.7 to +5.4 ps of hold, extracted.
+  from -4.7 to +46.1 ps of setup and -0.7 to +5.4 ps of hold, extracted;
+- release 1.3, the RTL repair: fills and drains of one word keep their port order, and
+  `ALU_BEATS`, `OPS` and `STALLS` take their event in its own cycle, each shown by a bench check
+  that fails on release 1.2's RTL and passes on the repair; run 27 gave SIGNOFF PASS with every
+  project check passing and every target met (see Release 1.3).
 
 Open:
 
@@ -147,27 +152,29 @@ Open:
   mutant as one flat netlist written by Yosys, in which the bench can watch only the ports, so
   a bench check on register-file accesses cannot reach them; `signoff run --only mutants` at
   commit `e3bb844` drew the same two survivors (30 of 30, 18 of 20 in control logic). Runs 16,
-  17 and 20 drew one survivor, 106, a register-file bank's `write_valid_q` stuck at 1 (19 of
-  20);
+  17, 20 and 27 drew one survivor, 106, a register-file bank's `write_valid_q` stuck at 1 (19
+  of 20);
 - the far reservations' reset branch of the issue unit (`rtl/vpu_issue.sv`, line 1076), added
-  with release 1.1's clock gates, is not reached by the locked bench (99.78% of lines and
-  99.81% of branches in run 20), and the bench may not change in this release;
+  with release 1.1's clock gates, is not reached by the bench (99.78% of lines and 99.81% of
+  branches in run 20, 99.79% and 99.82% in run 27); the checks added for release 1.3 do not
+  reach it;
 - the repeatability was shown on one machine: runs 23 and 24 and the stage experiments ran on
   the same machine, and no run of `e08bb9e` has been made on another. Runs 16 and 20, made on
   two machines before the mirroring pass was taken out, took one route, and runs 17 to 19
-  another, which fits the mirroring pass's run-to-run choice but was not shown to be it;
-- the `clk` skew at SS is 74.0 ps in run 23, 6.0 ps under the limit (60.4 ps in run 20); the
-  tree is built the same in every run, but the margin is small, and the balance still leaves
-  nodes up to one step early;
+  another, which fits the mirroring pass's run-to-run choice but was not shown to be it. No
+  second run of release 1.3 has been made;
+- the `clk` skew at SS is 70.1 ps in run 27, 9.9 ps under the limit (74.0 ps in run 23, 60.4
+  ps in run 20); the margin is small, and the balance still leaves nodes up to one step early;
 - the north port's setup margin fell from +139.5 ps (run 20) to +46.1 ps (run 23) on the
-  `fill_valid` path into `u_lsu.hold_wanted_q`, which is also the block's worst setup path;
+  `fill_valid` path into `u_lsu.hold_wanted_q`, and is +50.7 ps in run 27 on `drain_req_valid`
+  into `u_lsu.drain_req_ready`, which is also the block's worst setup path (+49.1 ps);
 - the clock latency pass's resize step has run only in a trial (a 322 ps limit on run 14's
   database); runs 16 and 20 needed only balance buffers out;
 - a plain OpenSTA read of the `shift` hand-off constraints leaves the registers behind the
   clock gates untimed (the integration notes, Hand-off views); `signoff` times them;
-- `OPS` and `STALLS` count their event one cycle late; the interface document states it. The
-  metal-only fix that makes them count in their own cycle has been taken through sign-off on run
-  23's database as a trial (run 26) and is not released (see Release 1.2, metal-only ECO trial);
+- the metal-only ECO flow (`eco/`, `flow/metal_eco.tcl`) has run once, on release 1.2's
+  database at commit `b2fe148` (run 26); release 1.3 carries that fix in its RTL, so the flow
+  is outside the build and CI and has not run on release 1.3's database;
 - the two wire-decoding loops that the ECO stage and the metal-only ECO share
   (`flow/reroute.tcl`, a pin connection split on a gcell line and wires over changed cells)
   repeat one pattern (`duplicates`), kept as they are since runs 10 to 26 ran them;
@@ -176,7 +183,8 @@ Open:
   spare flip-flop (its QN stays on the scan net, which takes the fix's loads) is untried; only
   one fix, in one part of the block, has been tried;
 - the spare flip-flops hold scan links with little hold margin (+5.4 ps from `spare_24_flop_0`,
-  the block's worst hold path in run 23).
+  the block's worst hold path in run 23); in run 27 the worst hold path is `scan_in[7]` into
+  `spare_88_axi_flop_0/SI` at FF, +5.0 ps.
 
 ## Release 1.0
 
@@ -209,6 +217,74 @@ make signoff
 runs `signoff` and the project's checks; on eight threads it took 2 h 41 min in run 12 and
 3 h 50 min on run 13's slower machine. `signoff run signoff/vpu.toml --release` then judges the
 result.
+
+## Release 1.3
+
+Release 1.3 is built from commit `cc29380`. It repairs two faults of release 1.2's RTL, found
+at the ports after the freeze, in one RTL change (`8fba49f`) and one new layout, at the same
+outline, clock, targets and spare scheme:
+
+1. a drain could return the old word although a fill of that word was accepted with it or
+   before it, and a fill could pass an older drain of its word, while vector ops kept the
+   banks busy. Each fill and drain queue entry now marks the entries of the other queue that
+   hold its word and came before it, and waits for them, so fills and drains of one word take
+   effect in port order, the fill first in one cycle (interface, Requests that meet);
+2. `ALU_BEATS` counted a beat one cycle after it entered the ALU pipe, and `OPS` and `STALLS`
+   counted one cycle late, so a `COUNT_CLEAR` in the next cycle dropped the event. Every counter
+   now takes its event in the event's own cycle. This takes in the `OPS` and `STALLS` change that
+   release 1.2 had tried as a metal-only ECO.
+
+The testbench gained a check for each fault (`c8d19b2`): the fill and drain order under LSU
+traffic (576 cases, 1,440 drain answers) in `+test=fill`, and `ALU_BEATS` and `MAC_BEATS`
+around a `COUNT_CLEAR` in `+test=axi`. On release 1.2's RTL the first failed 66 times and the
+second twice, and the `OPS` and `STALLS` check failed four times; on the repair all pass. No
+existing check changed.
+
+Run 27 (`runs/27-release.rst`) signed it off. Its flow ran in a clean clone of `8fba49f`, with
+the locked copy beside it, by `make handoff NUM_CORES=12` in 1 h 17 min (peak 22.3 GB, alone on
+the machine). The clone was then brought to `cc29380`, which changes only the testbench,
+documents and the Makefile's ECO include, so no stage's content hash changed and no stage ran
+again, and `make signoff RECORD=1 NUM_CORES=12 SIGNOFF_CORES=12` gave, in 28 min,
+
+    SIGNOFF PASS vpu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with every project check passing and `signoff/pending` empty; `record` renewed
+`runs/signoff.csv`. `signoff run signoff/vpu.toml --release -j 12` on run 27's databases gave:
+
+    SIGNOFF PASS vpu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+in 25 min; the release bars judged `record` too, and `runs/signoff.csv` agreed with the run in
+all 16 items.
+
+| figure | target | release 1.2 (run 23) | release 1.3 (run 27) |
+|---|---|---|---|
+| setup at SS | +25 ps | +49.3 ps | +49.1 ps |
+| hold at FF | 0 ps | +5.4 ps | +5.0 ps |
+| `clk` insertion and skew at SS | 350, 80 ps | 308.8, 74.0 ps | 315.0, 70.1 ps |
+| north port setup and hold | 625 ps | +46.1, +34.2 ps | +50.7, +13.7 ps |
+| power the design controls, TT, workload | 10.3 mW | 9.52 mW | 9.54 mW |
+| cells after synthesis and routing | | 46,537, 50,194 | 47,063, 50,611 |
+| routed cell area | | 7,561.8 um2 | 7,602.6 um2 |
+
+Power is an estimate, since the SRAM views are typical only. Every target of release 1.2 is
+still met. Release 1.3 has not been repeated by a second clean run.
+
+The metal-only ECO of release 1.2 (the patch, its change list, `flow/metal_eco.tcl`,
+`eco/eco.mk` and `signoff/vpu_eco_ops_stalls.toml`) stays in the tree as the method for the next
+fix after a freeze. Its patch no longer applies, so the Makefile no longer includes `eco/eco.mk`
+and CI does not run it; it runs at commit `b2fe148`.
+
+To rebuild release 1.3, with the tools below, and the locked copy of the limits beside the
+checkout for `lock`:
+
+```
+git checkout cc29380
+make signoff RECORD=1 NUM_CORES=12 SIGNOFF_CORES=12
+make port-margins
+signoff run signoff/vpu.toml --release -j 12
+```
+
+Run nothing else that routes beside it.
 
 ## Release 1.2
 
@@ -302,7 +378,8 @@ RTL, `rtl`, routing, DRC, LVS, the patched bench and every timing check passed, 
 +46.2 ps (the `STALLS` enable, now the block's worst path; base +49.3 ps) and hold at FF +5.4 ps;
 the project's spare-cell check passed with the four taken spares listed. `signoff` with the fix's configuration ended SIGNOFF PASS, 28 passed, in a run that
 recorded the fix's figures in `runs/signoff.csv` (its first run failed only `record`, for want of
-those rows), so `record` has not yet judged a run of the fix.
+those rows), so `record` has not yet judged a run of the fix. The trial runs at commit
+`b2fe148`, whose Makefile includes `eco/eco.mk`; release 1.3 carries the fix in its RTL.
 
 To rebuild release 1.2, with the tools below, and the locked copy of the limits beside the
 checkout for `lock`:
@@ -469,4 +546,4 @@ OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout's Python mo
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, microarchitecture, integration notes and design review |
 | `runs/` | run records and the runs table |
-| `eco/` | metal-only fixes: their patches, change lists and `make eco-trial` |
+| `eco/` | metal-only fixes: their patches, change lists and `make eco-trial`, which runs at commit `b2fe148` |
