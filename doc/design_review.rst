@@ -248,8 +248,8 @@ their plusargs in ``design.json``. Flow runs have a record in ``runs/``.
      - A fix lists the spares that it took, and the check judges only the rest for connections
        and reach.
      - the spare-cell check with a list of one taken spare on run 23's database (CHECK PASS) and
-       with a list that names a register (refused, test ``spare_taken_unknown``); not run on an
-       ECO database, since the trial wrote none on release 1.2 (run 25)
+       with a list that names a register (refused, test ``spare_taken_unknown``), and on run 26's
+       ECO database with its four taken spares (CHECK PASS)
    * - R28
      - All spare flip-flops are on ``clk`` in chains 0 to 6. A fix that needs a register on
        ``s_axi_aclk`` would move a spare's clock pin to an AXI leaf and leave it in a core
