@@ -500,7 +500,9 @@ empty `HOME`, alone on the machine, in 1,362 s (22.7 minutes); the mutants took 
 machine of run 20, `bash .ci/run` with an empty `HOME` in a clean clone of commit `ab8c2fb`, with
 the locked copy beside it and nothing else running, passed in 806 s (13.4 minutes); the mutants
 set the time there too. On run 23's machine, the same run at commit `f81a0d6`, with the spare
-cells in the flow and the spare-cell tests, passed in 757 s (12.6 minutes).
+cells in the flow and the spare-cell tests, passed in 757 s (12.6 minutes). At commit `d93f72a`, with the
+checks of release 1.3 in the bench, it passed in 1,001 s (16.7 minutes), alone on the machine;
+the mutants (876 s) set the time.
 
 Other targets:
 
