@@ -229,10 +229,19 @@ clock-tree-cells``, ``signoff run signoff/vpu.toml --release -j 12`` on run 27's
 
 in 25 minutes, with ``record`` passing 16 of 16 items against the renewed ``runs/signoff.csv``.
 
-Not done
---------
+Run 28, a clean run of the final commit
+---------------------------------------
 
-- No second clean run of ``cc29380`` was made, so the repeatability shown for release 1.2 (runs
-  23 and 24) has not been shown for this release.
-- The flow of run 27 was built at ``8fba49f`` and judged at ``cc29380``; the stages were not
-  rebuilt at ``cc29380``, since none of their inputs changed.
+Run 27's flow was built at ``8fba49f`` and judged at ``cc29380``. Run 28 is ``make signoff
+RECORD=1 NUM_CORES=12 SIGNOFF_CORES=12`` in a clean clone of ``a83af2a``, which changes only
+records and documents against ``cc29380``, started once and alone on the machine. It ran
+through in 1 h 37 min (peak 22.1 GB) to the same verdict::
+
+    SIGNOFF PASS vpu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and ``make stage-digests`` on both runs gave the same 19 sums: the synthesized netlist without
+its source attributes, the routing guides, the DEF of every stage from ``2_1_scan`` to
+``6_final`` and the GDS without its header dates. All 93 of ``signoff``'s figures are equal
+except ``rtl_simulation_s``, a run time (1.644 and 1.773 s), the clone's ``runs/signoff.csv`` is
+run 27's byte for byte, and the 55 figures of the project checks are equal. Both runs were on
+one machine.

@@ -299,3 +299,14 @@ Hold, overflow and DRC are not measured before global routing and the clock tree
      - 0
      - 7,603
      - ``27-release.rst``
+   * - 28
+     - clean clone of ``a83af2a`` to ``make signoff RECORD=1``, alone, for release 1.3's
+       repeatability: the same stage sums, signoff figures (run time aside), ``signoff.csv`` and
+       project-check figures as run 27; SIGNOFF PASS
+     - +49.1 after the ECO stage, extracted
+     - 0
+     - +5.0 at FF
+     - 0
+     - 0
+     - 7,603
+     - ``27-release.rst``

@@ -17,8 +17,9 @@ Release 1.3 is the current release: commit `cc29380`, signed off by run 27, a `m
 RECORD=1` whose flow ran in a clean clone of the RTL repair `8fba49f`, judged at `cc29380`
 (which changes no stage's input), to SIGNOFF PASS (28 checks passed) with every project check
 passing and `signoff/pending` empty; `signoff run --release` on its databases gave SIGNOFF PASS
-as well (see Release 1.3). It keeps release 1.2's outline, clock, targets and spare cells, and
-repairs two faults of the RTL: fills and drains of one word now keep their port order, and
+as well (see Release 1.3), and run 28, a clean `make signoff RECORD=1` of `a83af2a`, repeated
+it stage for stage. It keeps release 1.2's outline, clock, targets and spare cells, and repairs
+two faults of the RTL: fills and drains of one word now keep their port order, and
 every performance counter takes its event in the event's own cycle. Release 1.2, commit
 `e08bb9e` (run 23), release 1.1, commit `98b84c3` (run 20), and release 1.0, commit `dac7c22`
 (runs 12 and 13), stay buildable from their commits. The RTL is frozen from commit `988dc6a`,
@@ -59,7 +60,7 @@ typical-only views, so paths through them, power and IR drop are estimates.
 | power at TT, sustained workload (`power_mw`) | | 56.10 mW (estimate), 46.56 mW of it the SRAM models and the specification's SRAM power | 27 | 56.08 mW |
 | spare cells, share of the standard-cell area | 2% | 906 spares and 90 ties, 120.3 um2, 1.58% | 27 | 876 and 87, 1.54% |
 | spare reach by kind, Manhattan | 30 um | 21.0 to 23.0 um; 17.9 um for the AXI flip-flops | 27 | 20.9 to 23.0 um; 18.0 um |
-| repeatability, two clean runs of one commit | the same databases | not repeated for release 1.3 | 27 | runs 23 and 24 equal stage by stage |
+| repeatability, two clean runs of one commit | the same databases | runs 27 and 28 equal stage by stage, and in every `signoff` and project-check figure but run times | 27, 28 | runs 23 and 24 equal stage by stage |
 
 ## Status
 
@@ -161,8 +162,8 @@ Open:
 - the repeatability was shown on one machine: runs 23 and 24 and the stage experiments ran on
   the same machine, and no run of `e08bb9e` has been made on another. Runs 16 and 20, made on
   two machines before the mirroring pass was taken out, took one route, and runs 17 to 19
-  another, which fits the mirroring pass's run-to-run choice but was not shown to be it. No
-  second run of release 1.3 has been made;
+  another, which fits the mirroring pass's run-to-run choice but was not shown to be it. Runs
+  27 and 28 of release 1.3 ran on that same machine too;
 - the `clk` skew at SS is 70.1 ps in run 27, 9.9 ps under the limit (74.0 ps in run 23, 60.4
   ps in run 20); the margin is small, and the balance still leaves nodes up to one step early;
 - the north port's setup margin fell from +139.5 ps (run 20) to +46.1 ps (run 23) on the
@@ -267,7 +268,14 @@ all 16 items.
 | routed cell area | | 7,561.8 um2 | 7,602.6 um2 |
 
 Power is an estimate, since the SRAM views are typical only. Every target of release 1.2 is
-still met. Release 1.3 has not been repeated by a second clean run.
+still met.
+
+Run 28, `make signoff RECORD=1 NUM_CORES=12 SIGNOFF_CORES=12` in a clean clone of `a83af2a`
+(records and documents only against `cc29380`), alone on the machine, ran through in 1 h 37 min
+(peak 22.1 GB) to the same SIGNOFF PASS. `make stage-digests` gave run 27's 19 sums (netlist,
+routing guides, every stage's DEF, the GDS without dates), all 93 `signoff` figures but a run
+time were equal, `runs/signoff.csv` was equal byte for byte, and so were the 55 project-check
+figures.
 
 The metal-only ECO of release 1.2 (the patch, its change list, `flow/metal_eco.tcl`,
 `eco/eco.mk` and `signoff/vpu_eco_ops_stalls.toml`) stays in the tree as the method for the next
